@@ -1,0 +1,19 @@
+// ============================================================================
+// gdc_clock_gate.sv  Clock gate on the kit's latch-based cell
+// ============================================================================
+
+module gdc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
