@@ -1,0 +1,173 @@
+.. ============================================================================
+.. design_review.rst  Architecture review findings and their fixes
+.. ============================================================================
+
+==========================
+Hawarden-GDC Design Review
+==========================
+
+The architecture was reviewed before design work from the requirements and the
+plan alone. The reviewers worked concrete cases through the plan and recomputed
+its budgets, and every fault they showed was fixed in the plan. A second
+reading of the plan added four cases. Each row of the following table gives a
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Sections cited are those of the Hawarden-GDC Block
+Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Golden row y+3 starts with live row y, so the last words of lanes 0
+       and 1 reach half A about 512 + L cycles later, when live row y+1
+       already reads that single-port macro in every cycle. Each clash
+       stalls the live port, and a row takes 514 to 555 cycles against 512.
+     - serious
+     - A pending-write queue of 8 entries for each half, with read
+       forwarding, drained while the half is not read (section 4.2).
+     - ``+test=workload`` (row cycles at most 512, no live beat waiting for
+       the golden side in steady state), ``+test=worst``, and a testbench
+       assertion that no macro sees a read and a write in one cycle
+   * - 2
+     - A source may send stripe 0's whole row before stripe 1's. Lane 0's
+       FIFO fills, ``gold_tready`` follows lane 0 alone, and a row takes
+       about 1,980 cycles, or the block deadlocks. Round robin with codes of
+       16, 2, 2 and 2 bits a pixel gives 772 cycles.
+     - serious
+     - The beat order is a requirement on the source, by the first pixel
+       that each beat completes and then by stripe (section 3.1). Lanes start
+       rows together and run independently within a row, and the worst code
+       needs a gapless stream.
+     - ``+test=worst``, ``+test=uneven`` and ``+test=stalls``, each checking
+       its row rate
+   * - 3
+     - Refinement ends about 12 cycles after a band's last beat, so the
+       first 16 beats of the next band are compared at the old offset. A move
+       from (0, 0) to (+1.25, 0) gives false records at the left edge every
+       32 rows.
+     - serious
+     - Sums close 16 beats before the band ends, and those beats count
+       towards the next band, so the new offset covers the whole next band
+       and every sum keeps 32 rows of terms (section 5.2).
+     - ``+test=band_shift``, checked against the model at every beat of the
+       first row of each band
+   * - 4
+     - With a toggle handshake, a ring reset alone after an odd number of
+       updates makes the core copy the ring's reset values in mid-swath. A
+       core reset alone fires a spurious update, and a ring shift in the first
+       cycle after a synchronized release is lost.
+     - serious
+     - A four-phase level handshake that no reset starts, with configuration
+       taken at the next swath start. Ring and TAP resets are timed against
+       their clocks without a synchronizer, and the core ports stay not ready
+       until the synchronized core reset ends (sections 7.1 and 10.3).
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_tap``,
+       each reset alone in mid-traffic and an access in the first cycle after
+       it
+   * - 5
+     - With 20 um halos, six macros and three 70 um channels take 922.7 um
+       of a 955 um bank column and leave 32 um for two gaps that need 40 um
+       each. The north row has 59.5 um for four gaps that need 160 um, and
+       the channels are two thirds full.
+     - serious
+     - Keep-outs of 5 um on pin edges only, pinless backs 5 um apart, 80 um
+       channels, and a core of about 2,020 x 1,345 um (section 11).
+     - Floorplan check in CI, and the density map in the floorplan run record
+       in ``runs/``
+   * - 6
+     - The kit has no full-adder cell, so registration alone takes about
+       11,900 cells before the search, and the block lands near 35,500
+       cells.
+     - minor
+     - Registration is estimated at 13,500 cells. ``SEARCH`` stays at 5
+       unless the first count exceeds 46,500, and the planned size follows
+       the measured count (section 14).
+     - Cell count of the first synthesis in ``runs/``
+   * - 7
+     - Scan ports were budgeted only in ``shift``, but ``scan_out`` is driven
+       by flops in ``func`` and the limits budget scan ports in every mode.
+     - minor
+     - Scan ports are budgeted at 40% of their chain's clock in every mode.
+     - Early sign-off check in CI in all three modes
+   * - 8
+     - In ``mbist`` no live beat is in flight, so gates opened only by live
+       traffic stay shut and the collars compare stale capture registers. A
+       separate ``A_BIST_CLK`` branch would be timed from the wrong pin.
+     - minor
+     - One gate per macro clocks ``A_CLK``, ``A_BIST_CLK`` and the capture
+       register and is opened by either access. ``A_BIST_EN`` changes only
+       while all enables are low (section 8).
+     - ``+test=bist`` on the RTL and on the final netlist, with every macro
+       passing and a fault forced into one macro caught
+   * - 9
+     - The lane slack was stated as 129 cycles, but the worst word is word
+       127, read for beat 126, so the slack is 126 - p cycles.
+     - minor
+     - Replaced by the pending-write queue of row 1.
+     - As row 1
+   * - 10
+     - The cell ceiling in the limits reads as twice the estimate, but the
+       size check allows 1.5 times it, so 93,000 synthesized cells pass.
+     - minor
+     - None. The ceiling is set at twice the estimate because synthesis
+       settings alone move the count by half, and sizing to the estimate is
+       done by ``SEARCH`` at the first synthesis.
+     - Cell count of the first synthesis in ``runs/``
+   * - 11
+     - A 100-cycle gap in the golden stream delays the last words of golden
+       row y+3 while live row y+1 reads half A. About 50 + L/2 words then
+       wait for a queue sized for L + 3 cycles of words.
+     - serious
+     - The queue lowers ``word_ready`` to the lanes of its half while fewer
+       than 2 entries are free, so a late golden row slows the lanes and no
+       word is lost. The queue drains whenever its macro is not read
+       (section 4.2).
+     - ``+test=stalls`` (gaps in the golden stream) and ``+test=worst``
+   * - 12
+     - The golden side starts a swath about three rows before the live side
+       ends the previous one, so one instant of change is wrong for one of
+       them. The live side would count the old swath's last rows with the new
+       span and hang, or the old swath's last rows would get the new
+       thresholds.
+     - serious
+     - The golden side takes the staged configuration when it starts row 0
+       of a swath, and the read side takes the golden side's copy after the
+       previous swath's last live beat is accepted. The compare stage loads
+       its thresholds when the new swath's first beat reaches its threshold
+       stage (section 7.2).
+     - The two-swath case (second swath at half width) in ``+test=stalls``,
+       and the reset runs
+   * - 13
+     - A second ring update before the swath start can change the ring's
+       data register while the core copies it, so the core loads a mixture
+       of old and new bits.
+     - serious
+     - The data register loads only while the handshake is idle and has no
+       reset, and an update that meets a busy handshake is deferred. The core
+       copies the data into a staging register as soon as the request is
+       synchronized and acknowledges at once. The staged value is applied at
+       the next swath start (section 7.1).
+     - ``+test=ring`` and ``+test=reset_ring``
+   * - 14
+     - ``defect_tlast`` had no meaning that a sparse record stream with fixed
+       latency can deliver, because the last beat of a swath may have no
+       defect.
+     - minor
+     - A record is always sent for the last live beat of a swath, with a zero
+       mask when it has no defect, and ``defect_tlast`` is set on that record
+       only (section 6.4).
+     - Every run that checks records
+
+The review also recomputed and found sound the 24-bit accumulators, the write
+rate into a filling macro, the line memory's alternate read and write, the read
+window at the row start, the bank seam and the row end, the latency path, one
+record per beat on the 64-bit port, the SRAM read path, both decoder loops at
+the slow corner, the pin counts per edge, the 1.6% IR figure, BIST power at
+four macros at a time, and one scan chain per clock domain without lockup
+latches. Later changes to the architecture are reviewed in the same way.

@@ -1,0 +1,809 @@
+.. ============================================================================
+.. spec.rst  Hawarden-GDC block specification
+.. ============================================================================
+
+================================
+Hawarden-GDC Block Specification
+================================
+
+1 Function
+==========
+
+Hawarden-GDC compares a live swath of a patterned wafer with a stored golden
+die and reports the pixels that differ. The inspector's image processor holds
+eight of these blocks, one for each sensor channel. The block is one flat level
+(top module ``gdc``) in IHP SG13G2 and runs at 133 MHz.
+
+The golden image arrives losslessly compressed on a 64-bit AXI4-Stream, as four
+independently coded stripes of 512 columns. A stripe dispatcher routes the
+beats to four decoder lanes, and each lane rebuilds its stripe at one pixel a
+cycle into a six-row golden buffer. The live swath arrives on a 32-bit
+AXI4-Stream at four pixels a cycle. A registration unit finds the offset of the
+live image against the golden one for each 32-row band, to a quarter pixel. The
+compare stage shifts the golden rows by that offset with bilinear
+interpolation, subtracts the live pixels, applies a threshold and sends defect
+records on a 64-bit AXI4-Stream. Thresholds, lane enables and the swath height
+are loaded over a daisy-chained register ring. The ports, the ring's registers
+and the test access port are specified in the Hawarden-GDC Interface
+Specification.
+
+
+2 Data Flow and Pipeline
+========================
+
+2.1 Golden path
+---------------
+
+The dispatcher routes each golden beat by its stripe number (``gold_tdest``)
+into one of four FIFOs of four beats, one for each lane. A lane decodes one
+pixel a cycle, and two loops in it must close in one cycle. The bit parser
+takes the next code from a 128-bit bit buffer, counts its unary quotient, forms
+the code length and adapts the Rice parameter for the next code. Reconstruction
+adds the residual to the median edge prediction and feeds the result back as
+the next pixel's left neighbour. Before synthesis these loops are estimated at
+about 4.7 ns and 2.2 ns at the slow corner, against 7.29 ns available after the
+setup uncertainty.
+
+The upper neighbours come from a 256x16 line memory in the lane, which holds
+the previous row of the stripe at two pixels a word (word i holds stripe
+columns 2i and 2i+1). Each lane packs four pixels into a 32-bit word (word j
+holds stripe columns 4j to 4j+3) and hands it to the golden buffer. The rates
+that the golden path must sustain are derived in the following table.
+
+===========================  ==============================  ===================
+Resource                     Demand                          Capacity
+===========================  ==============================  ===================
+Golden stream, worst code    4 lanes x 16 bits a cycle       64 bits a cycle
+Lane                         1 pixel a cycle                 1 pixel a cycle
+Line memory                  1 read and 1 write in 2 cycles  1 access a cycle
+Golden macro being filled    2 lanes x 1 word in 4 cycles    1 access a cycle
+Window macros                1 read a cycle each             1 access a cycle
+===========================  ==============================  ===================
+
+At the worst code the stream is fully used, and the sustained rate at that code
+needs a gapless golden stream.
+
+2.2 Live path and latency
+-------------------------
+
+Live beat w of row y carries columns 4w to 4w+3 and needs golden columns 4w-2
+to 4w+5 in rows y-2 to y+2. The golden buffer reads one new word from each of
+the five window rows for each beat and keeps the two words before it. Five of
+the ten window macros are therefore read in each cycle. The read buses of all
+the golden macros meet at the registration unit and the compare stage.
+
+The steps of the live path are listed in the following table. Edge 0 is the
+clock edge at which the beat is accepted on the live port, and each step's
+result is registered at the edge shown.
+
+====  ==============================================================  ===============
+Edge  Step                                                            Unit
+====  ==============================================================  ===============
+0     live port register loads the beat                               live input
+1     window macros sample the read address                           golden buffer
+2     capture registers at the macro pins, forwarding register        golden buffer
+3     window alignment register (the window bus)                      golden buffer
+4     integer offset select and horizontal interpolation,             compare,
+      absolute differences                                            registration
+5     vertical interpolation and rounding                             compare
+6     difference and magnitude                                        compare
+7     threshold against the stripe's threshold                        compare
+8     record build                                                    compare
+9     output register, ``defect_tvalid`` high                         record output
+====  ==============================================================  ===============
+
+A record therefore appears 9 cycles after its beat is accepted, whenever the
+output queue is empty and ``defect_tready`` is high. Two cycles of the
+specification's 11-cycle bound are held in reserve. The coordinates in the
+record let the receiver place it when back-pressure has added to the latency
+(section 6.4).
+
+
+3 Code Format
+=============
+
+3.1 Packets and beat order
+--------------------------
+
+Each stripe row is one packet with ``gold_tdest`` set to the stripe number. The
+packet is padded with zero bits to a whole 64-bit beat and carries
+``gold_tlast`` on its last beat. ``gold_tuser`` is 1 on every beat of the
+packets of row 0 of a swath. Only the stripes enabled in the lane enable mask
+are sent.
+
+The source must send the beats of the enabled stripes in the order in which the
+lanes first need them. Beats are ranked by their row, then by the index of the
+first pixel whose code ends in the beat, and beats of equal rank are sent in
+stripe order. The image-store controller knows the length of each code and can
+therefore keep this order. A looser order lets one lane's full FIFO hold
+``gold_tready`` low while the other lanes starve, and no FIFO short of a whole
+stripe row (32 kbit a lane) would cure that.
+
+3.2 Bit order
+-------------
+
+Stream bit i of a stripe row is bit (i mod 64) of ``gold_tdata`` in the row's
+beat (i div 64). The unary part of a code comes first in the stream, followed
+by the remainder with the most significant bit first.
+
+3.3 Prediction
+--------------
+
+Each stripe is predicted independently with the median edge detector. For a
+pixel x with left neighbour a, upper neighbour b and upper-left neighbour c,
+the prediction is::
+
+   pred = min(a, b)      if c >= max(a, b)
+   pred = max(a, b)      if c <= min(a, b)
+   pred = a + b - c      otherwise
+
+In row 0 of a swath, b and c are 0 in all columns. In column 0 of a stripe, a
+and c are both taken equal to b. A stripe does not read neighbours from another
+stripe.
+
+3.4 Residual and Rice code
+--------------------------
+
+The residual e = (x - pred) mod 256 is read as a two's complement number from
+-128 to 127 and mapped to m = 2e for e >= 0 and m = -2e-1 otherwise (0 to 255).
+The decoder rebuilds x = (pred + e) mod 256, with e = m/2 for even m and e =
+-(m+1)/2 for odd m.
+
+Each code has the Rice parameter k (0 to 7) and the quotient q = m >> k. The
+two code forms are given in the following table.
+
+=======  ==============  ========================================  ===========
+Form     Condition       Bits in stream order                      Length
+=======  ==============  ========================================  ===========
+Normal   q <= 7          q ones, one zero, the k low bits of m     q + 1 + k
+Escape   any m           eight ones, m as 8 bits                   16
+=======  ==============  ========================================  ===========
+
+The encoder must use the escape when q >= 8 and may use it for any pixel. A
+normal code is at most 15 bits long, and no code exceeds 16 bits a pixel. Eight
+leading ones always mark an escape.
+
+3.5 Parameter adaptation
+------------------------
+
+The Rice parameter is 2 at the first pixel of each stripe row. After each code
+it adapts from q', which is the quotient q of a normal code or 8 for an escape.
+The parameter falls by one when q' = 0 and k > 0, rises by one when q' >= 2 and
+k < 7, and stays the same otherwise.
+
+3.6 Packet length
+-----------------
+
+A lane decodes exactly 512 pixels from each stripe row and discards the rest of
+the packet up to and including its ``gold_tlast`` beat. A packet that ends
+before 512 pixels are decoded sets the sticky GOLD_FRAMING error. The lane then
+takes the missing pixels from the following beats, and the golden image stays
+undefined until the block is reset.
+
+
+4 Golden Buffer
+===============
+
+4.1 Slots and row start
+-----------------------
+
+Golden rows are numbered by g, counted over all swaths from reset, and row g is
+held in slot g mod 6. Each slot is two 256x32 macros. Half A holds stripes 0
+and 1 (columns 0 to 1,023) and half B holds stripes 2 and 3, and lane word j of
+stripe s is stored at address 128 (s mod 2) + j.
+
+Golden row g may start once live row g-4 has been completed, that is, once g-3
+live rows have been completed since reset, and all enabled lanes have finished
+row g-1. Golden row y+3 is then decoded while live row y is compared, and the
+slot that it overwrites held row y-3, which no window of row y or later reads.
+All enabled lanes start a row together and then run independently within it. A
+disabled lane ignores the row start. At the start of a swath the lanes fill the
+free slots back to back.
+
+4.2 Lane latency and pending writes
+-----------------------------------
+
+The lane latency L is the number of cycles from the parse of the last code of a
+word to its arrival at the golden buffer.
+
+   **Open value:** L = <to be stated from the lane RTL>. The queue depth below
+   holds for any L up to 8.
+
+The last words of golden row y+3 reach half A about 512 + L cycles after the
+row starts. By then live row y+1 reads half A in each cycle (beats 0 to 254 of
+a full-width row), and the macro is single-port. Each half therefore has a
+pending-write queue of 8 entries, each holding a slot, a word address and the
+data. The queue follows these rules:
+
+- A lane word is written straight into its macro when that macro is not read in
+  the cycle and no older entry for the macro waits. Otherwise it is queued.
+- One entry a cycle drains into a macro that is not read in that cycle.
+- A read of a word that is in the queue returns the data from the queue, and
+  the newest entry for the address wins.
+- While fewer than 2 entries are free, ``word_ready`` is low to both lanes of
+  the half and the lanes stall, so no word is lost.
+- No macro sees a read and a write in the same cycle.
+
+The words that meet a read of their macro in steady state are those of the last
+L + 3 cycles of the row. The two lanes of a half deliver one word in two
+cycles, which makes at most (L + 3)/2 words, or 5.5 at L = 8. Two more entries
+are kept free because both lanes can deliver in the same cycle, which gives the
+8 entries. Each half is idle for about half of each row (half A from beat 255
+on), and the queue drains then. When the golden stream pauses, the queue can
+fill beyond this, and back-pressure then slows the lanes rather than losing
+words.
+
+4.3 Live acceptance
+-------------------
+
+A live beat is accepted only when all golden words of its window are in place.
+Beat w of live row y may be accepted when all of the following hold:
+
+- For each window row r (rows y-2 to y+2 after the edge rule), the golden words
+  of row r up to word min(w+1, last word of the span) have been written or
+  queued. Progress is tracked by column, for the lane that owns each word.
+- The record output has credit (section 6.4).
+- The core is out of reset and BIST is not running.
+
+After the last beat of a row there is no word w+1 to read. Word FB of the next
+row's window rows is read instead. That read waits until the word is written or
+queued in all of those rows, and beat FB of the next row is not accepted before
+it. Beat FB then needs only one read from each window row, like any other beat.
+
+``live_tready`` is a register. Its next value is computed for beat b+1, where b
+is the next beat to be accepted. A beat accepted in the current cycle is then
+covered as well, because the conditions that hold for a beat also hold for the
+earlier beats of the row.
+
+4.4 Span and edge handling
+--------------------------
+
+The lane enable mask E (bit s for stripe s) selects the span of a swath. With
+first and last the lowest and highest enabled stripes, the span covers columns
+512 first to 512 last + 511, each row has R = 128 (last - first + 1) live
+beats, and the first beat of a row is FB = 128 first. A half-width swath with
+mask 0011 thus has R = 256 and FB = 0.
+
+Golden rows above row 0 of a swath read as row 0, and rows below row H-1 read
+as row H-1. Columns left of the span read as its first column and columns right
+of it as its last column. The window presented to registration and compare has
+this rule already applied.
+
+
+5 Registration
+==============
+
+5.1 Sums
+--------
+
+For each beat, registration forms the absolute difference \|L(y, x) - G(y+dy,
+x+dx)\| for each of the four pixels (x = 4w + i) and each of the 25 integer
+offsets (dy, dx from -2 to 2). That is 100 terms a cycle. The four terms of an
+offset are summed in a tree and added to a 24-bit accumulator. The sum of a
+band is at most 32 x 2,048 x 255 = 16,711,680, which fits in 24 bits, so no
+saturation is needed.
+
+5.2 Bands
+---------
+
+Sums close N = 16 beats before the end of a band, at beat FB + R - 1 - N of row
+32b + 31 of band b. The closed sums pass to the search, and the accumulators
+restart from zero with the next beat. The last N beats of band b therefore
+count towards band b+1. All accumulators are also cleared at the first beat of
+a swath. N covers the accumulate pipeline, the minimum search and the
+refinement, about 12 cycles in all. The refined offset is therefore stable
+before the first beat of the next band and applies to that whole band. What
+each band sums is given in the following table.
+
+===================================  ====================================  ==========================
+Band                                 Beats summed                          Use of its offset
+===================================  ====================================  ==========================
+Band 0                               swath's first beat to the close,      applied to band 1
+                                     32 rows less 16 beats
+Band b >= 1, 32 rows                 last 16 beats of band b-1 and band    applied to band b+1
+                                     b up to its close, exactly 32 rows
+Last band, shorter than 32 rows      no close                              none
+Last band, exactly 32 rows           as band b >= 1                        none (shown in status)
+===================================  ====================================  ==========================
+
+Band 0 is compared at offset (0, 0).
+
+5.3 Search and refinement
+-------------------------
+
+The search selects the offset (dy0, dx0) with the smallest sum. Ties go to the
+first in raster order, with dy from -2 up and then dx from -2 up. Each axis is
+then refined alone to a quarter pixel, as shown here for x (y uses the sums
+S(dy0-1, dx0), S(dy0, dx0) and S(dy0+1, dx0) alike)::
+
+   if |dx0| = 2:                       fx = 0
+   else:
+       Sm = S(dy0, dx0-1), S0 = S(dy0, dx0), Sp = S(dy0, dx0+1)
+       d   = Sm - Sp
+       den = Sm + Sp - 2 S0            (never negative)
+       if den = 0:                     fx = 0
+       else if 4|d| >= 3 den:          |fx| = 2
+       else if 4|d| >= den:            |fx| = 1
+       else:                           fx = 0
+       fx takes the sign of d
+   ox = clamp(4 dx0 + fx, -8, 8)       (quarter pixels)
+
+The offset (ox, oy) is a signed 5-bit value in quarter pixels, clamped to plus
+or minus two pixels.
+
+
+6 Compare and Defect Records
+============================
+
+6.1 Interpolation
+-----------------
+
+The offset (ox, oy) is split into an integer part ix = floor(ox/4) and a
+fraction fx = ox - 4 ix (0 to 3), and likewise for y. For pixel i of beat w,
+the golden value is interpolated from the window (row 0 of the window is live
+row y-2, column 0 is column 4w-2) as follows::
+
+   cb  = i + 2 + ix                    window column
+   rb  = 2 + iy                        window row
+   h_t = (4 - fx) win(rb+t, cb) + fx win(rb+t, cb+1)    for t = 0, 1
+   v   = (4 - fy) h_0 + fy h_1
+   g   = (v + 8) >> 4
+
+A tap whose weight is 0 contributes 0 and is never read from outside the
+window. Adding 8 before the shift rounds halves up.
+
+6.2 Difference and threshold
+----------------------------
+
+The difference d = L - g is a 9-bit two's complement number. Pixel i is a
+defect when \|d\| > T, where T is the 8-bit threshold of the stripe that holds
+the beat (stripe w div 128).
+
+6.3 Record format
+-----------------
+
+A record describes one live beat. Its fields in ``defect_tdata`` are given in
+the following table.
+
+=======  =====  =====================================================
+Bits     Field  Content
+=======  =====  =====================================================
+63:49    row    live row within the swath
+48:40    beat   beat index w (0 to 511)
+39:36    mask   defect bit of pixel i in bit 36+i
+35:27    d3     difference of pixel 3, two's complement
+26:18    d2     difference of pixel 2
+17:9     d1     difference of pixel 1
+8:0      d0     difference of pixel 0
+=======  =====  =====================================================
+
+6.4 Record stream
+-----------------
+
+A record is sent for each beat with at least one defect bit set. A record is
+also always sent for the last beat of a swath, with a zero mask when that beat
+has no defect, and ``defect_tlast`` is set on that record only. A beat gives at
+most one record, and records cannot outrun the 64-bit port.
+
+Records pass through an output queue of 16 entries, counting the output
+register. Live beats are accepted only while the queue holds at most 6 records.
+At most 9 beats are between acceptance and the queue, and 6 + 9 is within 16,
+so the queue cannot overflow. When ``defect_tready`` is low, records wait in
+order and none is lost. The queue then fills, ``live_tready`` falls, and the
+latency grows by the wait.
+
+
+7 Configuration and Status
+==========================
+
+7.1 Handshakes
+--------------
+
+The ring shifts a 52-bit word on ``ring_clk``. On ``ring_update`` the ring
+loads its data register from the shift register and raises a level request to
+the core. The core synchronizes the request, copies the data register into its
+staging register and raises its acknowledge at once. The request falls when the
+ring sees the acknowledge, and the acknowledge falls when the core sees the
+request low. Because the handshake has four phases and is held in levels, a
+reset on either side does not start a transfer. The data register changes only
+while the handshake is idle and has no reset, and the core therefore copies
+whole words only. An update that meets a busy handshake is deferred and loads
+the data register when the handshake becomes idle.
+
+On ``ring_capture`` a second handshake of the same kind moves the status word
+from the core into a status register that is held while the acknowledge is
+high, and from there into the shift register. A capture that meets a busy
+status handshake is ignored. With ``clk`` running and the core out of reset,
+each handshake completes within 8 ``ring_clk`` cycles. The request takes up to
+four ``clk`` cycles (30 ns) to be synchronized and acknowledged, which is less
+than one ``ring_clk`` cycle, and each synchronization into ``ring_clk`` takes
+up to three cycles. The waiting times of the Hawarden-GDC Interface
+Specification, section 3.1, follow from that figure.
+
+7.2 When configuration takes effect
+-----------------------------------
+
+Staged configuration does not change a swath in progress. It passes through
+three copies, because the golden side starts a swath while the live side still
+has three rows of the previous swath to compare:
+
+- The golden side copies the staged lane enables, height and thresholds when it
+  starts row 0 of a swath.
+- The live side copies the values of the golden side after the last live beat
+  of the previous swath has been accepted. While no live swath is open it
+  follows the golden side's copy. The first swath after reset therefore uses
+  that copy.
+- The compare stage loads the thresholds from the live side's copy when the new
+  swath's first beat reaches its threshold stage, so the last beats of the
+  previous swath keep the old thresholds.
+
+If staging and the start of a golden row 0 fall in the same cycle, that swath
+takes the previous staged value. An invalid lane enable mask (zero or not
+contiguous) is replaced by 1111 and sets the sticky CONFIG error. A height
+below 8 rows is taken as 8, which keeps the golden side within one swath of the
+live side. After a core reset all three copies hold thresholds of 16, lane
+enables 1111 and a height of 64 rows.
+
+7.3 Errors
+----------
+
+The status word carries three sticky errors. GOLD_FRAMING is set by a short
+golden packet (section 3.6). LIVE_FRAMING is set when ``live_tlast`` is missing
+from the last beat of a row or present on another beat, or when ``live_tuser``
+is missing from the first beat of a swath or present on another beat. The block
+counts live beats itself and carries on after a framing error. CONFIG is set by
+an invalid lane enable mask. The errors are cleared when a configuration word
+with its clear bit set is staged.
+
+
+8 Clock Gating
+==============
+
+Because the inspector spends much of its time between swaths with clocks
+running, and edge dies use half the swath, clocks are gated in two levels. Each
+unit has a gate of its own, opened by the valid signals at its inputs and by
+its busy state. The unit gates cover the dispatcher, the decode group, the
+write side of the golden buffer, the read side, registration, the compare stage
+and record output, and the BIST controller. Under the decode group each lane
+has a separate gate, which stays shut while the lane is disabled. The read side
+is gated in each cycle without a live beat in flight, not only between rows,
+because the half-width power target leaves little room.
+
+Each macro has one gate that clocks its ``A_CLK``, its ``A_BIST_CLK`` and its
+capture register, opened by a functional or a BIST access, and its enables are
+low whenever it has no access. All gates use the kit's latch-based gate cell
+(``sg13g2_slgcp_1``) with its test enable on ``scan_en``.
+
+
+9 Memories
+==========
+
+9.1 Macros
+----------
+
+All macros are single-port kit macros with BIST ports. ``A_DLY`` is tied to 1,
+and the byte masks are tied high because all writes are whole words. The macros
+are listed in the following table.
+
+====================  ====================================  =====  ================
+Use                   Macro                                 Count  Size (um)
+====================  ====================================  =====  ================
+Line memory           ``RM_IHPSG13_1P_256x16_c2_bm_bist``     4    236.80 x 118.78
+Golden buffer         ``RM_IHPSG13_1P_256x32_c2_bm_bist``    12    416.64 x 118.78
+====================  ====================================  =====  ================
+
+9.2 Read path
+-------------
+
+The clock-to-output time of the macros is 5.1 to 5.4 ns at the slow corner, so
+read data is captured in a register right at the macro pins, with no logic in
+between, and used a cycle later. The slack of that path is derived in the
+following table.
+
+==================================================  =========
+Term                                                ns
+==================================================  =========
+Clock period                                        7.518
+Setup uncertainty                                   -0.225
+``A_CLK`` to ``A_DOUT``, slow corner, 5 fF load     -5.20
+5% on-chip variation on the access                  -0.26
+Capture flop setup, slow corner                     -0.19
+Wire and clock skew allowance                       -0.10
+Slack                                               1.54
+==================================================  =========
+
+The worst entry of the macro timing table (slowest clock slew, 64 fF) adds 0.24
+ns, which still leaves about 1.3 ns.
+
+9.3 Hold
+--------
+
+The macro inputs have long hold times, and the hold room is derived from the
+kit libraries. At the fast corner ``A_DIN`` needs up to 0.36 ns and ``A_ADDR``
+0.34 ns, which with 0.05 ns of uncertainty makes 0.41 ns. A flop's
+clock-to-output time there is 0.13 to 0.19 ns, so a direct connection misses by
+up to 0.28 ns, and one delay cell (``sg13g2_dlygate4sd3_1``, about 0.29 ns at
+the fast corner) covers it. At the slow corner ``A_DIN`` needs up to 0.91 ns,
+and some inputs may need a second delay cell there.
+
+A 256x32 macro has 87 inputs that are driven by flops (43 functional and 44 on
+the BIST port). At two delay cells an input, a channel of two macros needs
+about 5,700 um2 of delay cells. With the two macros' 64 capture flops (about
+4,100 um2) and their BIST collars (about 1,600 um2), a channel of 80 x 416.64
+um (33,300 um2) is filled to about a third, which leaves room for the write
+path from the pending-write queue and for the router.
+
+
+10 Clocks, Resets and Modes
+===========================
+
+10.1 Clocks
+-----------
+
+The block has three clocks, each asynchronous to the others. The clock names in
+the constraints equal the port names, and the clocks are listed in the
+following table.
+
+============  ==================  ==========  ==============  =========================================
+Clock         Functional          Scan shift  Reset           Logic
+============  ==================  ==========  ==============  =========================================
+``clk``       133 MHz (7.518 ns)  20 MHz      ``rst_n``       datapath, configuration copies, BIST
+                                                              controller
+``ring_clk``  25 MHz              20 MHz      ``ring_rst_n``  register ring
+``tap_tck``   20 MHz              20 MHz      ``tap_trst_n``  test access port
+============  ==================  ==========  ==============  =========================================
+
+The core clock has a setup uncertainty of 225 ps and a hold uncertainty of 50
+ps, and timing is met at the slow corner (1.08 V, 125 C) with hold also met at
+the fast corner.
+
+10.2 Modes
+----------
+
+The constraints of each mode create all three clocks. The sign-off modes are
+given in the following table.
+
+=========  =====================  ===============================================  ===========================
+Mode       Clocks                 Case analysis                                    Purpose
+=========  =====================  ===============================================  ===========================
+``func``   functional             ``scan_mode`` 0, ``scan_en`` 0, BIST enable 0    normal operation
+``shift``  all three at 50 ns     ``scan_mode`` 1, ``scan_en`` 1                   scan shift on every chain
+``mbist``  functional             ``scan_mode`` 0, ``scan_en`` 0, BIST enable 1    BIST at 133 MHz
+=========  =====================  ===============================================  ===========================
+
+10.3 Resets
+-----------
+
+``rst_n`` is asserted asynchronously and released through a two-stage reset
+synchronizer, which ``scan_mode`` bypasses. ``ring_rst_n`` and ``tap_trst_n``
+are timed against their clocks by recovery and removal checks, so they need no
+synchronizer. A reset of one domain alone returns that domain to its reset
+state and leaves the other two running. The outcome of each reset alone in
+mid-traffic, and of an access in the first cycle after it ends, is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Asserted in mid-traffic
+     - First cycle after release
+   * - ``rst_n``
+     - ``gold_tready``, ``live_tready`` and ``defect_tvalid`` fall at once.
+       All core registers are reset, and the beats, words and records inside
+       the block are lost. The macros keep their contents but are not read
+       again before they are rewritten. The configuration copies return to
+       their reset values, and the sticky errors and the BIST result clear.
+       The ring and the TAP run on. A ring update or capture that is waiting
+       for the core completes after the release, with the data register's
+       contents or with the reset status.
+     - The ports stay not ready while the synchronizer releases, and
+       ``gold_tready`` rises at the third ``clk`` edge after release at the
+       earliest, so a beat offered in the first cycle waits. The next golden
+       packet must be row 0 of a swath, and the configuration must be updated
+       again over the ring. If the BIST run bit is still set, BIST starts
+       again.
+   * - ``ring_rst_n``
+     - The shift register, the request and deferred flags and the ring's
+       synchronizers are cleared, and the data register keeps its contents.
+       A configuration transfer in progress either completes with the data
+       register's unchanged contents or is dropped, never a mixture. A status
+       capture in progress is dropped. The core and its staged and applied
+       configuration are not affected.
+     - ``ring_shift``, ``ring_update`` and ``ring_capture`` are taken at the
+       first rising edge. An update is deferred while the core still holds
+       the acknowledge of a transfer that the reset cut.
+   * - ``tap_trst_n``
+     - The TAP enters Test-Logic-Reset with IDCODE selected, and the BIST run
+       bit clears. A BIST run in progress stops, its result clears and the
+       macros return to functional use with their contents lost. Without a
+       BIST run the core and the ring are not affected.
+     - ``tap_tms`` is taken at the first rising edge of ``tap_tck``.
+
+
+11 Floorplan
+============
+
+11.1 Core size
+--------------
+
+The core is a rectangle, 1.5 times as wide as it is tall, at 56% utilization.
+The macros take 706,400 um2 (12 x 416.64 x 118.78 plus 4 x 236.80 x 118.78).
+The 35,500 cells of the unit estimates take about 810,000 um2 at a mean of
+about 23 um2 a cell. The core area is then 1,516,400 / 0.56 = 2,708,000 um2,
+and a height h with width 1.5h gives h = 1,344 um. The planned core is 2,020 x
+1,345 um (55.8%). The outline is fixed at RTL freeze from the measured cell
+area.
+
+11.2 Placement
+--------------
+
+The floorplan follows the data flow from north to south, as given in the
+following table (core coordinates in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Region
+     - Place
+     - Contents
+   * - Bank A
+     - x 0 to 417, y 382 to 1,345
+     - six 256x32 macros of half A as three facing pairs, each pair with an
+       80 um channel between its two macros
+   * - Bank B
+     - mirror of bank A at the north-east corner
+     - six macros of half B
+   * - Line memories
+     - north edge between the banks
+     - lanes 0 to 3 from west to east, pins facing south, with a 100 um gap
+       at the centre for the golden stream pins
+   * - Dispatcher and lanes
+     - upper centre, below the line memories
+     - each lane under its line memory, lanes 0 and 1 nearer bank A
+   * - Read side
+     - lower centre and the 382 um strip under both banks
+     - read window beside the channel mouths, registration array at the
+       centre, compare stage towards the east
+
+In a facing pair the lower macro is flipped (``FS``, pins up) and the upper one
+is not (``N``, pins down), so both pin rows face the channel. Macros are not
+rotated. A keep-out of 5 um runs along each pin edge, and each channel opens
+towards the centre.
+
+11.3 Bank column and north row
+------------------------------
+
+A bank column holds six macros of 118.78 um, three channels of 80 um and two
+gaps of 5 um between the pinless backs of adjacent pairs. That makes 712.7 +
+240 + 10 = 962.7 um, so the column spans y 382 to 1,345 and leaves a 382 um
+strip below it.
+
+Between the banks the north row is 2,020 - 2 x 416.64 = 1,186.7 um wide. The
+four line memories take 947.2 um and the centre gap 100 um, which leaves about
+140 um for the four other gaps. The line memories' pinless sides need no halo.
+
+11.4 Pins
+---------
+
+The pins are placed by edge as listed in the following table.
+
+=========  ===================================================  =====
+Edge       Interfaces                                           Pins
+=========  ===================================================  =====
+North      golden stream, at the centre                         70
+West       live swath, below bank A                             36
+East       defect records, below bank B                         67
+South      clock, reset, ring, TAP and scan                     32
+=========  ===================================================  =====
+
+Signals are routed on Metal1 to Metal5. The chain ends of the scan chains lie
+near the south pins.
+
+
+12 Power
+========
+
+12.1 Grid
+---------
+
+The grid uses Metal5 (horizontal) and TopMetal1 (vertical), with Metal1 rails
+under the cells and Metal5 straps across the Metal4 supply pins of each macro.
+The ``VDDARRAY!`` pin of each macro joins ``VDD``. TopMetal2 belongs to the
+chip and is not used. Supply enters each rail at six taps from the chip's
+TopMetal2 straps, three on the north edge and three on the south, at about one
+sixth, one half and five sixths of the width. Wide TopMetal1 straps run from
+each northern tap to the southern one, and sign-off feeds each rail at those
+six points only.
+
+12.2 IR drop
+------------
+
+The static drop must be at most 2% per rail at 1.25 times full-load power.
+Static drop scales with current, so the limit at the power of the full-load
+workload is 2% / 1.25 = 1.6% (19 mV of the 1.2 V supply). The block is a single
+level, so this figure covers its grid from the taps to the cells, and the drop
+on the chip's straps up to the taps is outside it.
+
+12.3 Workloads
+--------------
+
+Power figures come from the activity of three testbench runs on the routed
+netlist and include the macros' characterized power. The runs and the targets
+are given in the following table.
+
+=====================  ========================================  =========================================
+Run                    Workload                                  Target
+=====================  ========================================  =========================================
+``+test=workload``     two bands of a full-width swath, dense    full load, IR drop 1.6%
+                       pattern, all 25 offsets scoring
+``+test=idle``         clocks running, no swath                  standard-cell power at most 15% of
+                                                                 full-load standard-cell power
+``+test=half``         half-width swath, stripes 2 and 3 off     power with macros at most 60% of full
+                                                                 load
+=====================  ========================================  =========================================
+
+
+13 Test
+=======
+
+13.1 Scan
+---------
+
+Scan is full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops and
+chain 7 holds the ``ring_clk`` flops. In ``shift`` each domain shifts on its
+clock pin of its domain at 20 MHz, so no chain crosses a domain and no lockup
+latch is needed. The TAP flops are not scanned, because the TAP controls test.
+``scan_mode`` bypasses the core reset synchronizer and holds the functional and
+BIST enables of all macros low, and ``scan_en`` is the test enable of all clock
+gates. No chain ends on the first stage of a synchronizer. The chains are
+stitched in the layout, so ``scan_out`` is tied to 0 in the RTL.
+
+13.2 Memory BIST
+----------------
+
+Memory BIST runs March C- through the BIST port of each macro at 133 MHz. A
+central controller on ``clk`` broadcasts the address, the operation and the
+data background. The collar of each macro builds the write data from the
+background bit, compares the capture register with the expected background two
+cycles after each read, and keeps a sticky fail bit. The background P is 0101
+from bit 0 (16'h5555 or 32'h5555_5555), a 0 is written as P and a 1 as its
+complement. The March elements over the 256 words are ⇕(w0) ⇑(r0, w1) ⇑(r1, w0)
+⇓(r0, w1) ⇓(r1, w0) ⇕(r0).
+
+The macros are tested four at a time, so BIST power stays below full-load
+power. Group g holds macros 4g to 4g+3. The TAP starts BIST and reads its
+result, and its instructions and the macro numbering are given in the
+Hawarden-GDC Interface Specification, section 4. A group takes 10 x 256 = 2,560
+operations, and a full run about 10,300 cycles (77 us). ``A_BIST_EN`` changes
+only while all BIST enables are low. While BIST runs, the functional ports
+accept nothing. BIST overwrites all macros, so the swath in progress when BIST
+starts gives undefined records, and a core reset must follow BIST before the
+next swath.
+
+14 Sizing
+=========
+
+The parameter ``SEARCH`` is the side of the search window, 3 or 5, so that the
+window is centred on the zero offset. The quantities that follow from it are
+given in the following table.
+
+=================================  ==============  ==============
+Quantity                           SEARCH = 5      SEARCH = 3
+=================================  ==============  ==============
+Integer offsets                    25              9
+Window rows and columns            5 x 8           3 x 6
+Golden buffer rows (slots)         6               4
+Golden macros                      12              8
+Macros in all                      16              12
+Absolute differences a cycle       100             36
+Offset clamp                       2 pixels        1 pixel
+=================================  ==============  ==============
+
+Only ``SEARCH`` = 5 gives the stated 16 macros, and only it is built and
+tested. The first synthesis counts cells at 5, and ``SEARCH`` stays at 5 unless
+that count exceeds 46,500 (1.5 times the 31,000-cell estimate). The planned
+size is then corrected to the measured count, and the design is neither padded
+nor cut.
