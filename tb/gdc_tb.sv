@@ -1,0 +1,1264 @@
+// ============================================================================
+// gdc_tb.sv  Self-checking testbench of the golden-die comparator
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module gdc_tb;
+
+  // ==========================================================================
+  // Limits and codes
+  // ==========================================================================
+
+  localparam int MAX_GOLD_BEATS = 65536;
+  localparam int MAX_LIVE_BEATS = 65536;
+  localparam int MAX_RECORDS    = 65536;
+  localparam int MAX_SWATHS     = 8;
+  localparam int MAX_BANDS      = 64;
+  localparam int META_LINES     = 4 + 3 * MAX_SWATHS;
+
+  localparam int LATENCY_LIMIT  = 11;
+  localparam int ROW_LIMIT      = 512;
+  localparam int STEADY_ROW     = 4;
+  localparam int RELEASE_EDGES  = 3;
+  localparam int READY_EDGES    = 12;
+  localparam int STALL_LIMIT    = 10000;
+  localparam int ERROR_LIMIT    = 10;
+  localparam int IDLE_CYCLES    = 4000;
+  localparam int POLL_LIMIT     = 400;
+
+  localparam logic [31:0] IDCODE          = 32'h16DC_0001;
+  localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
+  localparam logic [3:0]  IR_BYPASS       = 4'b1111;
+  localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+
+  localparam logic [51:0] RING_PATTERN    = 52'hA_5C3F_0912_D6E7;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk   = 1'b0;
+  logic        rst_n = 1'b1;
+
+  logic [63:0] gold_tdata  = '0;
+  logic [1:0]  gold_tdest  = '0;
+  logic        gold_tlast  = 1'b0;
+  logic        gold_tuser  = 1'b0;
+  logic        gold_tvalid = 1'b0;
+  wire         gold_tready;
+
+  logic [31:0] live_tdata  = '0;
+  logic        live_tlast  = 1'b0;
+  logic        live_tuser  = 1'b0;
+  logic        live_tvalid = 1'b0;
+  wire         live_tready;
+
+  wire  [63:0] defect_tdata;
+  wire         defect_tlast;
+  wire         defect_tvalid;
+  logic        defect_tready = 1'b1;
+
+  logic        ring_clk     = 1'b0;
+  logic        ring_rst_n   = 1'b1;
+  logic        ring_sdi     = 1'b0;
+  wire         ring_sdo;
+  logic        ring_shift   = 1'b0;
+  logic        ring_capture = 1'b0;
+  logic        ring_update  = 1'b0;
+
+  logic        tap_tck    = 1'b0;
+  logic        tap_trst_n = 1'b1;
+  logic        tap_tms    = 1'b1;
+  logic        tap_tdi    = 1'b0;
+  wire         tap_tdo;
+
+  logic        scan_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [7:0]  scan_in   = '0;
+  wire  [7:0]  scan_out;
+
+  gdc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .gold_tdata    (gold_tdata),
+    .gold_tdest    (gold_tdest),
+    .gold_tlast    (gold_tlast),
+    .gold_tuser    (gold_tuser),
+    .gold_tvalid   (gold_tvalid),
+    .gold_tready   (gold_tready),
+    .live_tdata    (live_tdata),
+    .live_tlast    (live_tlast),
+    .live_tuser    (live_tuser),
+    .live_tvalid   (live_tvalid),
+    .live_tready   (live_tready),
+    .defect_tdata  (defect_tdata),
+    .defect_tlast  (defect_tlast),
+    .defect_tvalid (defect_tvalid),
+    .defect_tready (defect_tready),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_sdi      (ring_sdi),
+    .ring_sdo      (ring_sdo),
+    .ring_shift    (ring_shift),
+    .ring_capture  (ring_capture),
+    .ring_update   (ring_update),
+    .tap_tck       (tap_tck),
+    .tap_trst_n    (tap_trst_n),
+    .tap_tms       (tap_tms),
+    .tap_tdi       (tap_tdi),
+    .tap_tdo       (tap_tdo),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Vectors from the reference model
+  // ==========================================================================
+
+  logic [51:0] meta         [META_LINES];
+  logic [67:0] gold_beats   [MAX_GOLD_BEATS];
+  logic [33:0] live_beats   [MAX_LIVE_BEATS];
+  logic [64:0] records      [MAX_RECORDS];
+  logic [9:0]  band_offsets [MAX_BANDS];
+
+  int          gold_count;
+  int          live_count;
+  int          record_count;
+  int          swath_count;
+  int          band_count;
+  bit          masks_valid;
+
+  logic [51:0] swath_config     [MAX_SWATHS];
+  logic [9:0]  swath_offset     [MAX_SWATHS];
+  logic [23:0] swath_best       [MAX_SWATHS];
+  int          swath_height     [MAX_SWATHS];
+  int          swath_row_beats  [MAX_SWATHS];
+  int          swath_first_beat [MAX_SWATHS];
+  int          swath_live_start [MAX_SWATHS + 1];
+  int          swath_gold_start [MAX_SWATHS + 1];
+  int          swath_band_start [MAX_SWATHS];
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name     = "workload";
+  string       case_name;
+  string       phase         = "power-on";
+  real         period_ns     = 7.518;
+  int          seed          = 1;
+  int          errors        = 0;
+  longint      cycle         = 0;
+  longint      cycle_limit   = 64'd1_000_000_000;
+  longint      last_progress = 0;
+
+  bit          checks_on     = 1'b0;
+  bit          traffic_on    = 1'b0;
+  bit          bist_window   = 1'b0;
+  bit          idle_window   = 1'b0;
+  int          reset_edges   = 0;
+  int          release_edges = 0;
+
+  bit          gold_run     = 1'b0;
+  bit          live_run     = 1'b0;
+  bit          gold_fired   = 1'b0;
+  bit          live_fired   = 1'b0;
+  int          gold_index   = 0;
+  int          live_index   = 0;
+  int          gold_limit   = 0;
+  int          live_limit   = 0;
+  int          gold_gap     = 0;
+  int          live_gap     = 0;
+  int          ready_gap    = 0;
+  bit          random_gaps  = 1'b0;
+  bit          random_ready = 1'b0;
+
+  longint      accept_cycle [MAX_LIVE_BEATS];
+  int          steady_begin = 0;
+  int          steady_end   = 0;
+  int          live_waits   = 0;
+
+  int          record_index   = 0;
+  int          record_swath   = 0;
+  bit          record_waiting = 1'b0;
+  bit          record_held    = 1'b0;
+  logic [64:0] held_record    = '0;
+  longint      last_transfer  = 0;
+  int          latency_fixed  = -1;
+  int          latency_max    = 0;
+
+  int          ring_ticket  = 0;
+  int          ring_serving = 0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Ring and test clocks at unrelated phases
+  initial begin
+    #3.3;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #11.7;
+    forever #25.0 tap_tck = ~tap_tck;
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  task automatic report_error(input string text);
+    errors = errors + 1;
+    $display("ERROR at %0t, cycle %0d (%s): %s", $realtime, cycle, phase, text);
+    if (errors >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  function automatic string offset_text(input logic [9:0] offset);
+    return $sformatf("(x %0d, y %0d quarter pixels)", $signed(offset[4:0]), $signed(offset[9:5]));
+  endfunction
+
+  // ==========================================================================
+  // Case loading
+  // ==========================================================================
+
+  function automatic int row_beats_of(input logic [3:0] mask);
+    int first;
+    int last;
+    first = 0;
+    last = 3;
+    while (!mask[first]) first++;
+    while (!mask[last]) last--;
+    return 128 * (last - first + 1);
+  endfunction
+
+  function automatic int first_beat_of(input logic [3:0] mask);
+    int first;
+    first = 0;
+    while (!mask[first]) first++;
+    return 128 * first;
+  endfunction
+
+  function automatic bit mask_valid(input logic [3:0] mask);
+    case (mask)
+      4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110, 4'b1100, 4'b0111, 4'b1110, 4'b1111: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    logic [3:0] mask;
+    int height;
+    int bands;
+
+    folder = {"tests/cases/", case_name, "/"};
+    $readmemh({folder, "meta.hex"}, meta);
+    gold_count = int'(meta[0]);
+    live_count = int'(meta[1]);
+    record_count = int'(meta[2]);
+    swath_count = int'(meta[3]);
+    if (gold_count > MAX_GOLD_BEATS || live_count > MAX_LIVE_BEATS || record_count > MAX_RECORDS ||
+        swath_count < 1 || swath_count > MAX_SWATHS) begin
+      report_error($sformatf("case %s is larger than the bench holds", case_name));
+      finish_run();
+    end
+
+    $readmemh({folder, "gold.hex"}, gold_beats, 0, gold_count - 1);
+    $readmemh({folder, "live.hex"}, live_beats, 0, live_count - 1);
+    if (record_count > 0) begin
+      $readmemh({folder, "records.hex"}, records, 0, record_count - 1);
+    end
+
+    // Swath geometry
+    masks_valid = 1'b1;
+    band_count = 0;
+    swath_live_start[0] = 0;
+    for (int s = 0; s < swath_count; s++) begin
+      swath_config[s] = meta[4 + s];
+      swath_offset[s] = meta[4 + swath_count + s][9:0];
+      swath_best[s] = meta[4 + 2 * swath_count + s][23:0];
+      mask = swath_config[s][35:32];
+      if (!mask_valid(mask)) begin
+        masks_valid = 1'b0;
+        mask = 4'b1111;
+      end
+      height = int'(swath_config[s][50:36]);
+      if (height < 8) begin
+        height = 8;
+      end
+      swath_height[s] = height;
+      swath_row_beats[s] = row_beats_of(mask);
+      swath_first_beat[s] = first_beat_of(mask);
+      swath_live_start[s + 1] = swath_live_start[s] + height * swath_row_beats[s];
+      swath_band_start[s] = band_count;
+      bands = (height + 31) / 32;
+      band_count = band_count + bands;
+    end
+    if (band_count > MAX_BANDS) begin
+      report_error($sformatf("case %s has more bands than the bench holds", case_name));
+      finish_run();
+    end
+    $readmemh({folder, "bands.hex"}, band_offsets, 0, band_count - 1);
+
+    if (swath_live_start[swath_count] != live_count) begin
+      report_error($sformatf("live beats (%0d) disagree with the swath configurations (%0d)",
+                             live_count, swath_live_start[swath_count]));
+    end
+    for (int s = 0; s < swath_count; s++) begin
+      if (swath_live_start[s] < live_count && !live_beats[swath_live_start[s]][33]) begin
+        report_error($sformatf("live beat %0d opens swath %0d but has no tuser", swath_live_start[s], s));
+      end
+    end
+
+    // Golden swath boundaries
+    begin
+      int found;
+      found = 0;
+      for (int i = 0; i < gold_count; i++) begin
+        if (gold_beats[i][67] && (i == 0 || !gold_beats[i - 1][67])) begin
+          if (found < MAX_SWATHS) begin
+            swath_gold_start[found] = i;
+          end
+          found++;
+        end
+      end
+      if (found != swath_count) begin
+        report_error($sformatf("golden stream holds %0d swaths, configuration %0d", found, swath_count));
+        finish_run();
+      end
+      swath_gold_start[swath_count] = gold_count;
+    end
+
+    $display("case %s: %0d swaths, %0d golden beats, %0d live beats, %0d records",
+             case_name, swath_count, gold_count, live_count, record_count);
+  endtask
+
+  // ==========================================================================
+  // Golden and live sources
+  // ==========================================================================
+
+  // Golden source
+  always @(negedge clk) begin
+    if (!(gold_tvalid && !gold_fired)) begin
+      gold_tvalid = 1'b0;
+      if (gold_gap > 0) begin
+        gold_gap = gold_gap - 1;
+      end else if (random_gaps && $urandom_range(3) == 0) begin
+        gold_gap = $urandom_range(7);
+      end else if (gold_run && gold_index < gold_limit && gold_index < gold_count) begin
+        {gold_tuser, gold_tlast, gold_tdest, gold_tdata} = gold_beats[gold_index];
+        gold_tvalid = 1'b1;
+      end
+    end
+  end
+
+  // Live source
+  always @(negedge clk) begin
+    if (!(live_tvalid && !live_fired)) begin
+      live_tvalid = 1'b0;
+      if (live_gap > 0) begin
+        live_gap = live_gap - 1;
+      end else if (random_gaps && $urandom_range(3) == 0) begin
+        live_gap = $urandom_range(7);
+      end else if (live_run && live_index < live_limit && live_index < live_count) begin
+        {live_tuser, live_tlast, live_tdata} = live_beats[live_index];
+        live_tvalid = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record sink
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (ready_gap > 0) begin
+      ready_gap = ready_gap - 1;
+      defect_tready = 1'b0;
+    end else if (random_ready && $urandom_range(15) == 0) begin
+      ready_gap = $urandom_range(39);
+      defect_tready = 1'b0;
+    end else begin
+      defect_tready = 1'b1;
+    end
+  end
+
+  // Latency counts the edges from the accepting edge to the edge that raises defect_tvalid.
+  // It must equal the first record's whenever the previous record has left by the edge that
+  // raises this one, because the output queue is then empty.
+  task automatic check_latency();
+    logic [64:0] expected;
+    int row;
+    int position;
+    int index;
+    int latency;
+    int swath;
+
+    expected = records[record_index];
+    swath = record_swath;
+    row = int'(expected[63:49]);
+    position = int'(expected[48:40]) - swath_first_beat[swath];
+    if (swath >= swath_count || row >= swath_height[swath] || position < 0 || position >= swath_row_beats[swath]) begin
+      report_error($sformatf("expected record %0d lies outside swath %0d", record_index, swath));
+      return;
+    end
+    index = swath_live_start[swath] + row * swath_row_beats[swath] + position;
+    if (index >= live_index) begin
+      report_error($sformatf("record %0d (row %0d beat %0d) appeared before its live beat was accepted",
+                             record_index, row, expected[48:40]));
+      return;
+    end
+
+    latency = int'(cycle - accept_cycle[index]) - 1;
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (latency_fixed < 0) begin
+      latency_fixed = latency;
+      if (latency > LATENCY_LIMIT) begin
+        report_error($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_LIMIT));
+      end
+    end else if (latency < latency_fixed) begin
+      report_error($sformatf("record %0d came after %0d cycles, earlier than the fixed %0d",
+                             record_index, latency, latency_fixed));
+    end else if (last_transfer <= accept_cycle[index] + longint'(latency_fixed) && latency != latency_fixed) begin
+      report_error($sformatf("record %0d came after %0d cycles with the queue empty, not the fixed %0d",
+                             record_index, latency, latency_fixed));
+    end
+  endtask
+
+  task automatic check_record();
+    logic [64:0] seen;
+    seen = {defect_tlast, defect_tdata};
+
+    if (record_held) begin
+      if (!defect_tvalid) begin
+        report_error("defect_tvalid fell before the record was taken");
+      end else if (seen != held_record) begin
+        report_error($sformatf("record changed while stalled: %h became %h", held_record, seen));
+      end
+    end
+
+    if (defect_tvalid) begin
+      if (record_index >= record_count) begin
+        report_error($sformatf("record %h beyond the %0d expected", seen, record_count));
+      end else begin
+        if (!record_waiting) begin
+          record_waiting = 1'b1;
+          if (seen !== records[record_index]) begin
+            report_error($sformatf("record %0d is %h (row %0d beat %0d), expected %h (row %0d beat %0d)",
+                                   record_index, seen, seen[63:49], seen[48:40], records[record_index],
+                                   records[record_index][63:49], records[record_index][48:40]));
+          end else begin
+            check_latency();
+          end
+        end
+        if (defect_tready) begin
+          if (records[record_index][64]) begin
+            record_swath = record_swath + 1;
+          end
+          record_index = record_index + 1;
+          record_waiting = 1'b0;
+          last_transfer = cycle;
+          last_progress = cycle;
+        end
+      end
+    end
+
+    record_held = defect_tvalid && !defect_tready;
+    held_record = seen;
+  endtask
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    // Reset and release
+    if (!rst_n) begin
+      release_edges = 0;
+      if (reset_edges < 1000) begin
+        reset_edges = reset_edges + 1;
+      end
+      if (reset_edges >= 4) begin
+        checks_on = 1'b1;
+      end
+    end
+
+    if (checks_on && (!rst_n || release_edges < RELEASE_EDGES)) begin
+      if (gold_tready || live_tready || defect_tvalid) begin
+        report_error($sformatf("core port active in reset: gold_tready %b live_tready %b defect_tvalid %b",
+                               gold_tready, live_tready, defect_tvalid));
+      end
+    end
+
+    // Handshakes
+    gold_fired = gold_tvalid && gold_tready;
+    if (gold_fired) begin
+      gold_index = gold_index + 1;
+      last_progress = cycle;
+    end
+
+    live_fired = live_tvalid && live_tready;
+    if (live_tvalid && !live_tready && live_index >= steady_begin && live_index < steady_end) begin
+      live_waits = live_waits + 1;
+    end
+    if (live_fired) begin
+      accept_cycle[live_index] = cycle;
+      live_index = live_index + 1;
+      last_progress = cycle;
+    end
+
+    // Test and idle windows
+    if (bist_window && (gold_tready || live_tready)) begin
+      report_error("a functional port is ready while the memory test runs");
+    end
+    if (idle_window && live_tready) begin
+      report_error("live_tready high with no swath");
+    end
+    if (idle_window && !gold_tready) begin
+      report_error("gold_tready low with the core idle");
+    end
+
+    // Records
+    if (checks_on && rst_n && release_edges >= RELEASE_EDGES) begin
+      check_record();
+    end
+
+    if (rst_n && release_edges < 1000) begin
+      release_edges = release_edges + 1;
+    end
+
+    // Watchdogs
+    if (traffic_on && cycle - last_progress > longint'(STALL_LIMIT)) begin
+      report_error($sformatf("no transfer for %0d cycles: golden %0d/%0d, live %0d/%0d, records %0d/%0d",
+                             STALL_LIMIT, gold_index, gold_count, live_index, live_count, record_index, record_count));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      report_error($sformatf("run exceeded %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  // Ring tasks start and end on a falling edge of ring_clk. Users are served in ticket order, so
+  // a process that polls the status cannot starve another one.
+  task automatic ring_acquire();
+    int ticket;
+    ticket = ring_ticket;
+    ring_ticket = ring_ticket + 1;
+    do begin
+      @(negedge ring_clk);
+    end while (ring_serving != ticket);
+  endtask
+
+  task automatic ring_release();
+    ring_serving = ring_serving + 1;
+  endtask
+
+  task automatic ring_shift_in(input logic [51:0] value);
+    for (int i = 0; i < 52; i++) begin
+      ring_shift = 1'b1;
+      ring_sdi = value[i];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_sdi = 1'b0;
+  endtask
+
+  task automatic ring_shift_out(output logic [51:0] value);
+    for (int i = 0; i < 52; i++) begin
+      value[i] = ring_sdo;
+      ring_shift = 1'b1;
+      ring_sdi = 1'b0;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+  endtask
+
+  task automatic ring_pulse_update();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  // Shift and capture stay low for 8 cycles after an update or a capture
+  task automatic ring_settle();
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_write(input logic [51:0] value);
+    ring_acquire();
+    ring_shift_in(value);
+    ring_pulse_update();
+    ring_settle();
+    ring_release();
+  endtask
+
+  task automatic ring_read(output logic [51:0] status);
+    ring_acquire();
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_settle();
+    ring_shift_out(status);
+    ring_release();
+  endtask
+
+  task automatic wait_staged();
+    logic [51:0] status;
+    int polls;
+    polls = 0;
+    ring_read(status);
+    while (!status[37]) begin
+      polls++;
+      if (polls > 20) begin
+        report_error("configuration never reported as staged");
+        return;
+      end
+      ring_read(status);
+    end
+  endtask
+
+  task automatic wait_taken();
+    logic [51:0] status;
+    int polls;
+    polls = 0;
+    ring_read(status);
+    while (status[37]) begin
+      polls++;
+      if (polls > POLL_LIMIT) begin
+        report_error("staged configuration never taken by a swath");
+        return;
+      end
+      ring_read(status);
+    end
+  endtask
+
+  task automatic configure(input int swath);
+    ring_write(swath_config[swath]);
+    wait_staged();
+  endtask
+
+  // Swath s+1 is configured once swath s has taken its own configuration
+  task automatic feed_configs(input int first_swath);
+    for (int s = first_swath; s < swath_count; s++) begin
+      phase = $sformatf("configuring swath %0d", s);
+      wait_taken();
+      configure(s);
+      gold_limit = swath_gold_start[s + 1];
+    end
+    phase = "traffic";
+  endtask
+
+  task automatic check_status(input logic [51:0] status, input int swath, input bit check_pending);
+    if (status[9:0] !== swath_offset[swath]) begin
+      report_error($sformatf("status offset %s after swath %0d, expected %s",
+                             offset_text(status[9:0]), swath, offset_text(swath_offset[swath])));
+    end
+    if (status[33:10] !== swath_best[swath]) begin
+      report_error($sformatf("status best sum %0d after swath %0d, expected %0d", status[33:10], swath, swath_best[swath]));
+    end
+    if (status[35:34] != 2'b00) begin
+      report_error($sformatf("framing error flags %b set", status[35:34]));
+    end
+    if (masks_valid && status[36]) begin
+      report_error("configuration error flag set with valid lane masks");
+    end
+    if (check_pending && status[37]) begin
+      report_error("a configuration is reported staged after the last swath took it");
+    end
+    if (status[51:38] != 0) begin
+      report_error($sformatf("unused status bits %h are not zero", status[51:38]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test access port
+  // ==========================================================================
+
+  // TAP sequences start and end on a falling edge of tap_tck
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+    @(negedge tap_tck);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic bit_out;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], captured[i]);
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (captured !== IR_CAPTURE) begin
+      report_error($sformatf("instruction register captured %b, expected %b", captured, IR_CAPTURE));
+    end
+  endtask
+
+  task automatic tap_data(input int length, input logic [31:0] value, output logic [31:0] result);
+    logic bit_out;
+    result = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i], result[i]);
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Called on the falling edge that releases tap_trst_n, so the first step is the first cycle
+  task automatic tap_read_idcode_after_reset();
+    logic bit_out;
+    logic [31:0] code;
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_data(32, 32'h0, code);
+    if (code !== IDCODE) begin
+      report_error($sformatf("IDCODE read %h after TAP reset, expected %h", code, IDCODE));
+    end
+  endtask
+
+  // ==========================================================================
+  // Power-on
+  // ==========================================================================
+
+  // With deferred set, the core stays in reset while the ring sends a wrong word and then the
+  // real one. The first request waits for the core, so the second update meets a busy handshake
+  // and must load the data register once the first transfer has finished.
+  task automatic power_on(input bit deferred);
+    logic [51:0] wrong;
+
+    // Resets rise first, so every reset pin and the synchronized core reset see a falling edge
+    #100.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    #300.0;
+
+    wrong = swath_config[0];
+    wrong[7:0] = 8'd0;
+    wrong[35:32] = 4'b0001;
+    wrong[50:36] = 15'd8;
+
+    fork
+      begin
+        if (!deferred) begin
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        ring_acquire();
+        ring_rst_n = 1'b1;
+        if (deferred) begin
+          ring_shift_in(wrong);
+          ring_pulse_update();
+          ring_settle();
+        end
+        ring_shift_in(swath_config[0]);
+        ring_pulse_update();
+        if (deferred) begin
+          ring_settle();
+          @(negedge clk);
+          rst_n = 1'b1;
+          repeat (24) @(negedge ring_clk);
+        end
+        ring_settle();
+        ring_release();
+      end
+      begin
+        @(negedge tap_tck);
+        tap_trst_n = 1'b1;
+        tap_read_idcode_after_reset();
+      end
+    join
+
+    wait_staged();
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  task automatic start_traffic(input bit feed);
+    gold_limit = swath_gold_start[1];
+    live_limit = live_count;
+    last_progress = cycle;
+    traffic_on = 1'b1;
+    gold_run = 1'b1;
+    live_run = 1'b1;
+    phase = "traffic";
+    if (feed) begin
+      fork
+        feed_configs(1);
+      join_none
+    end
+  endtask
+
+  task automatic wait_records();
+    wait (record_index >= record_count && live_index >= live_count && gold_index >= gold_count);
+    phase = "after the last record";
+    repeat (100) @(posedge clk);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic final_status();
+    logic [51:0] status;
+    ring_read(status);
+    check_status(status, swath_count - 1, 1'b1);
+  endtask
+
+  // Steady-state row rate
+  task automatic check_row_rate(input bit report_figure, input bit full_width);
+    int first;
+    int last;
+    int rows;
+    longint span;
+    int row_cycles;
+
+    rows = swath_height[0] - 2 * STEADY_ROW;
+    first = swath_live_start[0] + STEADY_ROW * swath_row_beats[0];
+    last = first + rows * swath_row_beats[0];
+    span = accept_cycle[last] - accept_cycle[first];
+    row_cycles = int'((span + longint'(rows) - 1) / longint'(rows));
+    if (report_figure) begin
+      $display("FIGURE row_cycles %0d", row_cycles);
+    end else begin
+      $display("row rate %0d cycles a row over rows %0d to %0d", row_cycles, STEADY_ROW, swath_height[0] - STEADY_ROW);
+    end
+    if (full_width && row_cycles > ROW_LIMIT) begin
+      report_error($sformatf("rows take %0d cycles, more than %0d", row_cycles, ROW_LIMIT));
+    end
+    if (full_width && live_waits != 0) begin
+      report_error($sformatf("live beats waited %0d cycles in steady state", live_waits));
+    end
+  endtask
+
+  task automatic report_latency(input bit report_figure);
+    if (report_figure) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end else begin
+      $display("latency %0d cycles with the queue empty, %0d at most", latency_fixed, latency_max);
+    end
+  endtask
+
+  // ==========================================================================
+  // Single-domain resets
+  // ==========================================================================
+
+  // The live source offers the swath's first beat from the first cycle after release, and it must
+  // wait. The golden source restarts only once the new configuration is staged, because a swath
+  // opened before staging keeps the reset configuration.
+  task automatic reset_core_mid_traffic();
+    bit ready_seen;
+
+    @(negedge clk);
+    #(period_ns * 0.3);
+    phase = "core reset";
+    rst_n = 1'b0;
+    gold_run = 1'b0;
+    gold_tvalid = 1'b0;
+    live_tvalid = 1'b0;
+    gold_fired = 1'b0;
+    live_fired = 1'b0;
+    gold_index = 0;
+    live_index = 0;
+    gold_limit = swath_gold_start[1];
+    record_index = 0;
+    record_swath = 0;
+    record_waiting = 1'b0;
+    record_held = 1'b0;
+    $display("core reset at cycle %0d", cycle);
+
+    // Update held by the core reset
+    ring_write(swath_config[0]);
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    phase = "after core reset";
+    last_progress = cycle;
+
+    ready_seen = 1'b0;
+    repeat (READY_EDGES) begin
+      @(posedge clk);
+      ready_seen = ready_seen || gold_tready;
+    end
+    if (!ready_seen) begin
+      report_error($sformatf("gold_tready still low %0d cycles after the core reset", READY_EDGES));
+    end
+    if (live_index != 0) begin
+      report_error("live beat taken before any golden row after the core reset");
+    end
+
+    wait_staged();
+    gold_run = 1'b1;
+    last_progress = cycle;
+    phase = "traffic";
+  endtask
+
+  task automatic reset_ring_mid_traffic();
+    logic [51:0] readback;
+    logic [51:0] status;
+
+    phase = "ring reset";
+    wait_taken();
+    wait (live_index >= swath_live_start[0] + 2 * swath_row_beats[0]);
+
+    // Update cut by a ring reset
+    ring_acquire();
+    ring_shift_in(swath_config[1]);
+    ring_pulse_update();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    $display("ring reset at cycle %0d", cycle);
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    // First-cycle shift and readback
+    ring_shift_in(RING_PATTERN);
+    ring_shift_out(readback);
+    ring_release();
+    if (readback !== RING_PATTERN) begin
+      report_error($sformatf("ring shifted %h after its reset, expected %h", readback, RING_PATTERN));
+    end
+
+    // Transfer completed or dropped
+    ring_read(status);
+    if (!status[37]) begin
+      $display("configuration transfer dropped by the ring reset, repeated");
+      configure(1);
+    end
+    gold_limit = gold_count;
+    phase = "traffic";
+  endtask
+
+  task automatic reset_tap_mid_access();
+    logic bit_out;
+
+    phase = "TAP reset";
+    wait (live_index >= swath_live_start[0] + 3 * swath_row_beats[0]);
+    @(negedge tap_tck);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    repeat (7) tap_step(1'b0, 1'b1, bit_out);
+
+    tap_trst_n = 1'b0;
+    $display("TAP reset at cycle %0d", cycle);
+    repeat (3) @(negedge tap_tck);
+    tap_trst_n = 1'b1;
+    tap_read_idcode_after_reset();
+    phase = "traffic";
+  endtask
+
+  // ==========================================================================
+  // Ring run: status between swaths
+  // ==========================================================================
+
+  task automatic ring_run();
+    logic [51:0] status;
+
+    live_limit = swath_live_start[1];
+    fork
+      feed_configs(1);
+    join_none
+
+    phase = "status after swath 0";
+    wait (record_swath >= 1);
+    ring_read(status);
+    check_status(status, 0, 1'b0);
+    live_limit = live_count;
+    phase = "traffic";
+  endtask
+
+  // ==========================================================================
+  // Band offsets in status
+  // ==========================================================================
+
+  task automatic band_checks();
+    logic [51:0] status;
+    int rows;
+    int middle;
+    logic [9:0] expected;
+
+    for (int s = 0; s < swath_count; s++) begin
+      for (int b = 0; b < (swath_height[s] + 31) / 32; b++) begin
+        rows = swath_height[s] - 32 * b;
+        if (rows > 32) begin
+          rows = 32;
+        end
+        middle = 32 * b + rows / 2;
+        wait (live_index >= swath_live_start[s] + middle * swath_row_beats[s]);
+        ring_read(status);
+        expected = band_offsets[swath_band_start[s] + b];
+        if (status[9:0] !== expected) begin
+          report_error($sformatf("status offset %s in band %0d of swath %0d, expected %s",
+                                 offset_text(status[9:0]), b, s, offset_text(expected)));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  task automatic bist_run();
+    logic [31:0] result;
+    int polls;
+
+    // Bypass register
+    phase = "bypass";
+    @(negedge tap_tck);
+    tap_instruction(IR_BYPASS);
+    tap_data(8, 32'hB3, result);
+    if (result[7:0] !== 8'h66) begin
+      report_error($sformatf("bypass returned %h for %h, expected %h", result[7:0], 8'hB3, 8'h66));
+    end
+
+    // Start, then poll until done
+    phase = "memory test";
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 32'h1, result);
+    repeat (2) @(negedge tap_tck);
+    bist_window = 1'b1;
+
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    tap_data(18, 32'h0, result);
+    while (!result[0]) begin
+      polls++;
+      if (polls > 100) begin
+        report_error("memory test never reported done");
+        finish_run();
+      end
+      repeat (200) @(negedge tap_tck);
+      tap_data(18, 32'h0, result);
+    end
+    $display("memory test done at cycle %0d, status %05h", cycle, result[17:0]);
+    if (result[1] || result[17:2] != 0) begin
+      report_error($sformatf("memory test failed: any %b, macros %04h", result[1], result[17:2]));
+    end
+
+    // Clear the run bit and the result
+    tap_instruction(IR_MBIST_CTRL);
+    bist_window = 1'b0;
+    tap_data(1, 32'h0, result);
+    if (result[0] !== 1'b1) begin
+      report_error("MBIST_CTRL did not capture the run bit as set");
+    end
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(18, 32'h0, result);
+    if (result[17:0] != 0) begin
+      report_error($sformatf("memory test status %05h after run was cleared", result[17:0]));
+    end
+
+    // The test overwrote every macro, so a core reset and a new configuration come before traffic
+    phase = "core reset after the memory test";
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_write(swath_config[0]);
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    wait_staged();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+
+    // Run selection
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload", "idle":  case_name = "workload";
+      "half":              case_name = "half";
+      "worst":             case_name = "worst";
+      "uneven":            case_name = "uneven";
+      "band_shift":        case_name = "band_shift";
+      "stalls", "reset_core", "reset_ring", "reset_tap", "ring", "bist": case_name = "small";
+      default: begin
+        report_error($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    $display("test %s on case %s, clock period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
+    load_case();
+    if (case_name == "small" && swath_count != 2) begin
+      report_error("the single-domain and ring runs need a case of two swaths");
+      finish_run();
+    end
+
+    // Watchdog bound from the rows to be compared
+    begin
+      longint rows;
+      rows = 0;
+      for (int s = 0; s < swath_count; s++) begin
+        rows = rows + longint'(swath_height[s]);
+      end
+      cycle_limit = 2 * (rows * 600 + 40000);
+      if (test_name == "stalls") begin
+        cycle_limit = 3 * cycle_limit;
+      end
+    end
+
+    // Steady state of swath 0 leaves out the rows that fill and drain the golden buffer
+    steady_begin = swath_live_start[0] + STEADY_ROW * swath_row_beats[0];
+    steady_end = swath_live_start[0] + (swath_height[0] - STEADY_ROW) * swath_row_beats[0];
+
+    power_on(test_name == "ring");
+
+    case (test_name)
+      "workload": begin
+        start_traffic(1'b1);
+        wait_records();
+        final_status();
+        check_row_rate(1'b1, 1'b1);
+        report_latency(1'b1);
+      end
+
+      "idle": begin
+        phase = "idle";
+        idle_window = 1'b1;
+        repeat (IDLE_CYCLES) @(posedge clk);
+        idle_window = 1'b0;
+        begin
+          logic [51:0] status;
+          ring_read(status);
+          if (!status[37]) begin
+            report_error("configuration taken with no swath");
+          end
+          if (status[36:34] != 3'b000) begin
+            report_error($sformatf("error flags %b set while idle", status[36:34]));
+          end
+        end
+        if (record_index != 0) begin
+          report_error("records emitted while idle");
+        end
+      end
+
+      "half", "worst", "uneven": begin
+        start_traffic(1'b1);
+        wait_records();
+        final_status();
+        check_row_rate(1'b0, swath_row_beats[0] == 512);
+        report_latency(1'b0);
+      end
+
+      "stalls": begin
+        random_gaps = 1'b1;
+        random_ready = 1'b1;
+        start_traffic(1'b1);
+        wait (live_index >= live_count && gold_index >= gold_count);
+        random_ready = 1'b0;
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      "band_shift": begin
+        start_traffic(1'b1);
+        band_checks();
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      "reset_core": begin
+        start_traffic(1'b0);
+        wait (live_index >= swath_live_start[0] + 6 * swath_row_beats[0]);
+        wait (record_index > 0 || live_index >= swath_live_start[0] + (swath_height[0] - 4) * swath_row_beats[0]);
+        $display("%0d records before the core reset", record_index);
+        reset_core_mid_traffic();
+        fork
+          feed_configs(1);
+        join_none
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      "reset_ring": begin
+        start_traffic(1'b0);
+        reset_ring_mid_traffic();
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      "reset_tap": begin
+        start_traffic(1'b1);
+        reset_tap_mid_access();
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      "ring": begin
+        start_traffic(1'b0);
+        ring_run();
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      "bist": begin
+        bist_run();
+        start_traffic(1'b1);
+        wait_records();
+        final_status();
+        report_latency(1'b0);
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (test_name != "idle" && record_index != record_count) begin
+      report_error($sformatf("%0d of %0d records received", record_index, record_count));
+    end
+    finish_run();
+  end
+
+endmodule
