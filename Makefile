@@ -1,0 +1,152 @@
+# ============================================================================
+# Makefile  gdc from RTL through placement
+# ============================================================================
+
+DESIGN  := gdc
+THREADS := 8
+
+include flow/config.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+
+RTL       := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC  := constraints/func.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc \
+             constraints/ports.tcl constraints/crossings.tcl /opt/signoff/sdc.tcl
+
+FLOW_BUILD := build/flow
+NETLIST    := $(FLOW_BUILD)/synth/$(DESIGN).v
+RESULTS    := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base
+DEFS       := $(FLOW_BUILD)/def
+KEYS       := $(FLOW_BUILD)/keys
+CHECKS     := $(FLOW_BUILD)/checks
+
+include tools/tools.mk
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
+             SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)"
+
+.PHONY: all synth floorplan global-place detail-place place timing-place \
+        check-floorplan check-floorplan-bad ci-flow picture clean-flow FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when its key changes, and a key is rewritten only
+# when the content of what it lists changes, not its date
+define key
+$(KEYS)/$(1).key: $(3) FORCE
+	@mkdir -p $(KEYS)
+	@{ sha256sum $(2); echo "$(4)"; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call key,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,,$(TOOL_VERSIONS) $(THREADS) $(SRAMS)))
+$(eval $(call key,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/tracks.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl,$(NETLIST),$(TOOL_VERSIONS)))
+$(eval $(call key,global_place,$(KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/pins.tcl,$(RESULTS)/2_floorplan.odb))
+$(eval $(call key,detail_place,$(KEYS)/global_place.key flow/config.mk,$(RESULTS)/3_3_place_gp.odb))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(KEYS)/synth.key
+	@mkdir -p $(dir $@)
+	@echo "synthesis: $(words $(RTL)) files, $(THREADS) threads"
+	@start=$$(date +%s); \
+	$(call synthesize,$(dir $@)) || { tail -20 $(dir $@)synth.log; exit 1; }; \
+	echo "synthesis: $$(( $$(date +%s) - start )) s, $$(awk '/^cells/ { print $$2 }' $(dir $@)results.rpt) cells"
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap, macros and power grid
+# ----------------------------------------------------------------------------
+
+floorplan: $(DEFS)/2_floorplan.def
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global-place: $(DEFS)/3_3_place_gp.def
+detail-place: $(DEFS)/3_5_place_dp.def
+place: detail-place
+
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/global_place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_5_place_dp.odb: $(KEYS)/detail_place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(DEFS)/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(DEFS)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@ $(call layout,flow/write_def.tcl,$(DEFS)/$*.log)
+
+# Functional timing at the slow corner after detailed placement
+timing-place: $(CHECKS)/place_timing.rpt
+
+$(CHECKS)/place_timing.rpt: $(RESULTS)/3_5_place_dp.odb flow/report_timing.tcl $(SDC_FILES)
+	@mkdir -p $(CHECKS)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< SDC=$(FLOW_SDC) REPORT=$(CURDIR)/$@ \
+	  $(call layout,flow/report_timing.tcl,$(CHECKS)/place_timing.log)
+	@sed -n '/^wns/,/^tns/p' $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CHECK = python3 flow/check_floorplan.py \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	--aspect $(ASPECT) --utilization $(UTILIZATION) \
+	--min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
+
+check-floorplan: $(DEFS)/3_5_place_dp.def
+	$(FLOORPLAN_CHECK) --legal $<
+
+# A placed design with one golden macro turned and the golden stream ports
+# moved west must fail on both
+check-floorplan-bad: $(DEFS)/3_5_place_dp.def
+	@mkdir -p $(CHECKS)
+	python3 flow/spoil_floorplan.py $< $(CHECKS)/floorplan_bad.def
+	@if $(FLOORPLAN_CHECK) --legal $(CHECKS)/floorplan_bad.def > $(CHECKS)/floorplan_bad.txt; then \
+	  echo "check-floorplan-bad: the spoilt floorplan passed"; exit 1; \
+	fi
+	@grep "is turned" $(CHECKS)/floorplan_bad.txt
+	@grep -m 1 "not the top" $(CHECKS)/floorplan_bad.txt
+	@echo "check-floorplan-bad: the spoilt floorplan failed, as it must"
+
+# Through global placement: constraints, macros and supplies. A check that
+# stops leaves its report missing, which fails the verdict
+ci-flow: $(DEFS)/3_3_place_gp.def
+	@mkdir -p $(CHECKS)/ci
+	rm -f $(CHECKS)/ci/*.rpt
+	-$(LAYOUT_ENV) ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb SDC=$(FLOW_SDC) REPORTS=$(CURDIR)/$(CHECKS)/ci \
+	  $(call layout,flow/ci_checks.tcl,$(CHECKS)/ci/ci_checks.log)
+	python3 flow/check_reports.py $(CHECKS)/ci
+	$(FLOORPLAN_CHECK) $<
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+picture: doc/figures/placement.png
+
+doc/figures/placement.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
+	@mkdir -p $(dir $@) $(CHECKS)
+	QT_QPA_PLATFORM=offscreen DEF=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ \
+	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS)/picture.log 2>&1
+	magick $@ -colors 16 $@
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
+	       $(FLOW_BUILD)/synth $(DEFS) $(KEYS) $(CHECKS)
+
+FORCE:

@@ -1,0 +1,23 @@
+# ============================================================================
+# crossings.tcl  Bounds between the asynchronous clocks
+# ============================================================================
+
+# The three clocks come from unrelated sources. The groups keep their paths
+# (-allow_paths) so that the bounds below still hold on every crossing
+set_clock_groups -name unrelated_clocks -asynchronous -allow_paths \
+  -group [get_clocks clk] -group [get_clocks ring_clk] -group [get_clocks tap_tck]
+
+# Configuration and status handshakes between the ring and the core: the
+# request, acknowledge and held data words are bounded to one core period
+# with no clock latency, and their hold checks are meaningless
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# BIST start from the test access port and done and fail status back to it,
+# each through a two-stage synchronizer or read only once done has settled
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]

@@ -1,0 +1,55 @@
+# ============================================================================
+# mbist.sdc  Memory BIST mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set clk_period  7.518
+set ring_period 40.0
+set tap_period  50.0
+
+create_clock -name clk      -period $clk_period  [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name tap_tck  -period $tap_period  [get_ports tap_tck]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan is idle while BIST runs: shift muxes and clock gate test enables off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The BIST controller owns every macro port, so only the BIST side is timed
+set_case_analysis 1 [get_pins {u_mbist.bist_en_q$_DFFE_PP0P_/Q}]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set live_budget   4.1
+set gold_budget   3.0
+set defect_budget 3.4
+set reset_budget  0.0
+
+source constraints/ports.tcl
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous and only reaches the two-stage reset synchronizer
+# while scan_mode is low, so it is bounded to one core period instead of timed
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+source constraints/crossings.tcl

@@ -1,0 +1,88 @@
+# ============================================================================
+# config.mk  Layout settings of gdc by stage
+# ============================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = gdc
+export DESIGN_NICKNAME = gdc
+export PLATFORM        = ihp-sg13g2
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Timing is read at both corners in every step, so repairs see hold at the
+# fast corner and setup at the slow one
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist comes from the synthesis step of the root Makefile
+export SYNTH_NETLIST_FILES ?= $(ROOT_DIR)/build/flow/synth/gdc.v
+export SDC_FILE             = $(ROOT_DIR)/constraints/func.sdc
+
+# The flow forgets SDC_FILE after synthesis, and later steps read the
+# constraints again under this name
+export GDC_SDC = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is a rectangle 1.5 times as wide as it is high, at 56%
+# utilization. Its height in rows is the one figure to set, from the
+# measured cell area at RTL freeze: 356 rows of 3.78 um give the planned
+# core of 2,018 x 1,346 um
+UTILIZATION = 56
+CORE_ROWS   = 356
+ROW_HEIGHT  = 3.78
+SITE_WIDTH  = 0.48
+ASPECT      = 1.5
+MARGIN_X    = 9.60
+MARGIN_Y    = 11.34
+
+microns = $(if $(1),$(shell awk 'BEGIN { printf "%.2f", $(1) }'))
+
+CORE_HEIGHT := $(call microns,$(CORE_ROWS) * $(ROW_HEIGHT))
+CORE_WIDTH  := $(call microns,int($(ASPECT) * $(CORE_HEIGHT) / $(SITE_WIDTH) + 0.5) * $(SITE_WIDTH))
+
+export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) $(call microns,$(MARGIN_X) + $(CORE_WIDTH)) $(call microns,$(MARGIN_Y) + $(CORE_HEIGHT))
+export DIE_AREA  = 0 0 $(call microns,2 * $(MARGIN_X) + $(CORE_WIDTH)) $(call microns,2 * $(MARGIN_Y) + $(CORE_HEIGHT))
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Every macro is placed by floorplan.tcl. The macro placer then only adds
+# soft blockages of this halo round them, which would empty the channels
+export MACRO_PLACE_HALO = 0 0
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal2
+
+export PLACE_DENSITY = 0.60
+export OR_SEED       = 1
