@@ -762,6 +762,8 @@ module gdc_tb;
   // With deferred set, the core stays in reset while the ring sends a wrong word and then the
   // real one. The first request waits for the core, so the second update meets a busy handshake
   // and must load the data register once the first transfer has finished.
+  logic [2:0] power_on_done;
+
   task automatic power_on(input bit deferred);
     logic [51:0] wrong;
 
@@ -777,12 +779,15 @@ module gdc_tb;
     wrong[35:32] = 4'b0001;
     wrong[50:36] = 15'd8;
 
+    // Three branches joined by flags: a plain join does not build with line coverage
+    power_on_done = 3'b000;
     fork
       begin
         if (!deferred) begin
           @(negedge clk);
           rst_n = 1'b1;
         end
+        power_on_done[0] = 1'b1;
       end
       begin
         ring_acquire();
@@ -802,13 +807,16 @@ module gdc_tb;
         end
         ring_settle();
         ring_release();
+        power_on_done[1] = 1'b1;
       end
       begin
         @(negedge tap_tck);
         tap_trst_n = 1'b1;
         tap_read_idcode_after_reset();
+        power_on_done[2] = 1'b1;
       end
-    join
+    join_none
+    wait (power_on_done == 3'b111);
 
     wait_staged();
   endtask
