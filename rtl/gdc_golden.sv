@@ -116,38 +116,54 @@ module gdc_golden #(
   logic                 take_q;
   logic                 start_q;
   logic                 start_first_q;
-  logic [2:0]           write_slot;
-  logic [3:0]           lane_active;
-  logic [3:0][7:0]      word_count;
+  logic [2:0]           start_slot;
+  logic [3:0][1:0]      lane_behind;
+  logic [3:0]           lane_queued;
+  logic [3:0][2:0]      lane_slot;
+  logic [3:0][6:0]      lane_word;
   logic [3:0]           word_accepted;
-  logic                 lanes_finished;
+  logic [3:0]           lane_finish;
+  logic [3:0]           lane_idle;
+  logic [3:0]           lane_clear;
+  logic                 lanes_ready;
   logic                 new_swath;
   logic                 can_start;
   logic                 row_complete;
 
+  // A lane writes its rows in order, and the word with index 127 ends each of
+  // them. lane_behind counts the started rows from the lane's write row to the
+  // newest one and is zero once the lane owes no word. lane_queued marks a
+  // second row started behind the write row.
   assign word_accepted = word_valid & word_ready;
 
   always_comb begin
-    lanes_finished = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      if (lane_active[i] && !(word_count[i][7] && row_done[i])) begin
-        lanes_finished = 1'b0;
-      end
+      lane_finish[i] = word_accepted[i] & (lane_word[i] == 7'd127);
+      lane_idle[i]   = (lane_behind[i] == '0) | (lane_finish[i] & ~lane_queued[i]);
+      lane_clear[i]  = row_done[i] & (lane_behind[i] <= 2'd1);
     end
   end
 
+  // A row is started while the lanes still decode the one before, so that the
+  // start waits in each lane when it reaches the end of its packet. Every
+  // lane, enabled or not, must have written all rows but the newest, which
+  // keeps the lanes within one row of each other.
+  assign lanes_ready = &lane_clear;
+
   // A row starts only into a free slot, so at most RADIUS + 1 started rows
-  // may lie at or below the live row in progress.
-  assign new_swath = rows_to_start == '0;
-  assign can_start = lanes_finished
-                   & (rows_ahead <= 3'(RADIUS + 1))
-                   & ~take_q
-                   & ~start_q
-                   & (~new_swath | first_row_waiting);
+  // may lie at or below the live row in progress. The live row that ends in
+  // this cycle counts already, because its last beat reads only the window
+  // of the next row.
+  assign new_swath   = rows_to_start == '0;
+  assign can_start   = lanes_ready
+                     & (rows_ahead <= 3'(RADIUS + 1) + 3'(row_complete))
+                     & ~take_q
+                     & ~start_q
+                     & (~new_swath | first_row_waiting);
 
   gdc_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (|lane_active | |word_valid | take_q | start_q | can_start | row_complete),
+    .enable      (|word_valid | take_q | start_q | can_start | row_complete),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
@@ -159,9 +175,11 @@ module gdc_golden #(
       take_q        <= 1'b0;
       start_q       <= 1'b0;
       start_first_q <= 1'b0;
-      write_slot    <= 3'(SLOTS - 1);
-      lane_active   <= '0;
-      word_count    <= '0;
+      start_slot    <= '0;
+      lane_behind   <= '0;
+      lane_queued   <= '0;
+      lane_slot     <= '0;
+      lane_word     <= '0;
     end else begin
       take_q        <= can_start & new_swath;
       start_q       <= (can_start & ~new_swath) | take_q;
@@ -170,16 +188,25 @@ module gdc_golden #(
 
       if (start_q) begin
         rows_to_start <= start_first_q ? gold_height - 15'd1 : rows_to_start - 15'd1;
-        write_slot    <= (write_slot == 3'(SLOTS - 1)) ? 3'd0 : write_slot + 3'd1;
+        start_slot    <= (start_slot == 3'(SLOTS - 1)) ? 3'd0 : start_slot + 3'd1;
       end
 
+      // Write row of each lane
       for (int i = 0; i < 4; i++) begin
-        if (start_q) begin
-          lane_active[i] <= gold_enable[i];
-          word_count[i]  <= '0;
+        lane_word[i] <= lane_word[i] + 7'(word_accepted[i]);
+
+        if (lane_idle[i]) begin
+          lane_behind[i] <= {1'b0, start_q & gold_enable[i]};
+          lane_queued[i] <= 1'b0;
+          if (start_q) begin
+            lane_slot[i] <= start_slot;
+          end
         end else begin
-          lane_active[i] <= lane_active[i] & ~(word_count[i][7] & row_done[i]);
-          word_count[i]  <= word_count[i] + 8'(word_accepted[i]);
+          lane_behind[i] <= lane_behind[i] + 2'(start_q) - 2'(lane_finish[i]);
+          lane_queued[i] <= (lane_queued[i] & ~lane_finish[i]) | (start_q & gold_enable[i]);
+          if (lane_finish[i]) begin
+            lane_slot[i] <= (lane_slot[i] == 3'(SLOTS - 1)) ? 3'd0 : lane_slot[i] + 3'd1;
+          end
         end
       end
     end
@@ -221,7 +248,7 @@ module gdc_golden #(
   // golden words are written or queued. A beat needs word w+1 of its window
   // rows, and the last beat of a row needs word FB of the next row's window
   // rows for the prefetch. Only the bottom window row is compared, because
-  // every started row above the newest one is complete.
+  // a lane writes its rows in order.
   typedef enum logic [1:0] {
     CHECK_WAIT,
     CHECK_RUN,
@@ -244,8 +271,11 @@ module gdc_golden #(
   logic [2:0]           rows_below;
   logic [2:0]           rows_below_next;
   logic [2:0]           depth;
+  logic [1:0]           owner_behind;
+  logic [2:0]           owner_depth;
   logic                 column_ready;
   logic                 rows_ready;
+  logic                 bottom_written;
   logic                 check_free;
   logic                 advance;
   logic                 prefetch_fire;
@@ -275,12 +305,29 @@ module gdc_golden #(
     end
   end
 
-  assign column_ready   = word_count[check_word[8:7]] > {1'b0, check_word[6:0]};
-  assign rows_ready     = (depth + 3'd1 < check_rows_ahead)
-                        | ((depth + 3'd1 == check_rows_ahead) & column_ready);
+  // Bottom window row against its lane
+  assign owner_behind   = lane_behind[check_word[8:7]];
+  assign owner_depth    = depth + {1'b0, owner_behind};
+  assign column_ready   = lane_word[check_word[8:7]] > check_word[6:0];
+  assign rows_ready     = (owner_depth < check_rows_ahead)
+                        | ((owner_depth == check_rows_ahead) & (owner_behind != '0) & column_ready);
+
+  // The first beat of a swath waits for the whole of its bottom window row.
+  // Live rows that start on the first words follow the lanes word by word and
+  // read the slots that they fill, and the port is then held off for several
+  // rows.
+  always_comb begin
+    bottom_written = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (live_enable[i] && check_rows_ahead <= 3'(RADIUS) + {1'b0, lane_behind[i]}) begin
+        bottom_written = 1'b0;
+      end
+    end
+  end
+
   assign check_free     = check_last & (check_rows_left == '0);
   assign advance        = (check_state == CHECK_RUN) & (beats_cleared != 3'd7) & (check_free | rows_ready);
-  assign prefetch_fire  = waiting & (settle == 2'd3) & rows_ready;
+  assign prefetch_fire  = waiting & (settle == 2'd3) & bottom_written;
   assign check_close    = (check_state == CHECK_DONE) & ~swath_open;
   assign check_next_row = advance & check_last & (check_rows_left != '0);
 
@@ -636,8 +683,8 @@ module gdc_golden #(
       .word_index      (word_index[2*h +: 2]),
       .word_valid      (word_valid[2*h +: 2]),
       .word_ready      (word_ready[2*h +: 2]),
-      .next_index      ({word_count[2*h + 1][6:0], word_count[2*h][6:0]}),
-      .write_slot      (write_slot),
+      .next_index      (lane_word[2*h +: 2]),
+      .write_slot      (lane_slot[2*h +: 2]),
       .read_event      (read_event),
       .read_mask       (fetch_mask[h*SLOTS +: SLOTS]),
       .read_address    (fetch_word[7:0]),

@@ -17,7 +17,7 @@ module gdc_golden_queue #(
   input  logic [1:0]            word_valid,
   output logic [1:0]            word_ready,
   input  logic [1:0][6:0]       next_index,
-  input  logic [2:0]            write_slot,
+  input  logic [1:0][2:0]       write_slot,
 
   // Reads of this half
   input  logic                  read_event,
@@ -60,7 +60,6 @@ module gdc_golden_queue #(
   logic [1:0][3:0]           fill;
   logic [1:0][3:0]           staying;
   logic [1:0][3:0]           remove;
-  logic [1:0][2:0]           pending;
 
   assign busy = |valid;
 
@@ -86,7 +85,7 @@ module gdc_golden_queue #(
     .gclk        (gclk)
   );
 
-  // Free entry and pending words of the newest row
+  // Free entry and pending words of the write row
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       allocate[x] = '0;
@@ -98,7 +97,7 @@ module gdc_golden_queue #(
       end
       slot_waiting[x] = 1'b0;
       for (int e = 0; e < 4; e++) begin
-        if (valid[x][e] && entry_slot[x][e] == write_slot) begin
+        if (valid[x][e] && entry_slot[x][e] == write_slot[x]) begin
           slot_waiting[x] = 1'b1;
         end
       end
@@ -144,7 +143,7 @@ module gdc_golden_queue #(
           end
         end
         can_drain[p][x] = |drainable[p][x];
-        eligible[p][x]  = accepted[x] & ~plan_read[p][write_slot] & ~slot_waiting[x];
+        eligible[p][x]  = accepted[x] & ~plan_read[p][write_slot[x]] & ~slot_waiting[x];
       end
 
       // Lane words first, then the queue
@@ -177,8 +176,10 @@ module gdc_golden_queue #(
       // Macro written under this plan
       plan_write[p] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (|direct[p] && write_slot == 3'(s)) begin
-          plan_write[p][s] = 1'b1;
+        for (int x = 0; x < 2; x++) begin
+          if (direct[p][x] && write_slot[x] == 3'(s)) begin
+            plan_write[p][s] = 1'b1;
+          end
         end
         for (int x = 0; x < 2; x++) begin
           for (int e = 0; e < 4; e++) begin
@@ -191,17 +192,15 @@ module gdc_golden_queue #(
     end
   end
 
-  // Three pending words of one lane, one of them kept out by the next read.
-  // The live port is held off then, so that reads of a row that is still
-  // being filled leave its macro free for the lanes.
+  // Every entry of one lane kept out by the next read. The live port is held
+  // off then, so that reads of a row that is still being filled leave its
+  // macro free for the lanes. Words of a lane's next row drain past the read
+  // and do not count, so the last words of a row can wait in the queue
+  // through the first live row that reads them.
   always_comb begin
     crowded = 1'b0;
     for (int x = 0; x < 2; x++) begin
-      pending[x] = '0;
-      for (int e = 0; e < 4; e++) begin
-        pending[x] = pending[x] + 3'(valid[x][e]);
-      end
-      if (pending[x] >= 3'd3 && (valid[x] & ~drainable[1][x]) != '0) begin
+      if (&(valid[x] & ~drainable[1][x])) begin
         crowded = 1'b1;
       end
     end
@@ -305,7 +304,7 @@ module gdc_golden_queue #(
       );
 
       always_ff @(posedge entry_clk) begin
-        slot_q  <= write_slot;
+        slot_q  <= write_slot[x];
         index_q <= word_index[x];
         data_q  <= word_data[x];
       end
