@@ -9,7 +9,8 @@ Hawarden-GDC Design Review
 The architecture was reviewed before design work from the requirements and the
 plan alone. The reviewers worked concrete cases through the plan and recomputed
 its budgets, and every fault they showed was fixed in the plan. A second
-reading of the plan added four cases. Each row of the following table gives a
+reading of the plan added four cases, and the detailed design found three
+more (rows 15 to 17). Each row of the following table gives a
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Sections cited are those of the Hawarden-GDC Block
 Specification.
@@ -32,8 +33,9 @@ Specification.
      - A pending-write queue of 8 entries for each half, with read
        forwarding, drained while the half is not read (section 4.2).
      - ``+test=workload`` (row cycles at most 512, no live beat waiting for
-       the golden side in steady state), ``+test=worst``, and a testbench
-       assertion that no macro sees a read and a write in one cycle
+       the golden side in steady state), ``+test=worst``, and an assertion in
+       the golden buffer's RTL, active in every testbench run, that no macro
+       sees a read and a write in one cycle
    * - 2
      - A source may send stripe 0's whole row before stripe 1's. Lane 0's
        FIFO fills, ``gold_tready`` follows lane 0 alone, and a row takes
@@ -162,6 +164,37 @@ Specification.
      - A record is always sent for the last live beat of a swath, with a zero
        mask when it has no defect, and ``defect_tlast`` is set on that record
        only (section 6.4).
+     - Every run that checks records
+   * - 15
+     - A golden row that starts when g-4 live rows are complete overwrites
+       the slot of row g-6 while live row g-4 still reads it as its top
+       window row.
+     - serious
+     - Row g starts once live row g-4 is complete, that is, after g-3
+       completed rows (section 4.1).
+     - Every run that checks records, with the golden side ahead of the live
+       side at each swath start
+   * - 16
+     - A lane decodes one pixel a cycle, so a stripe row takes 512 cycles of
+       parsing. When a row starts only after every word of the previous row
+       has reached the golden buffer, each row costs 512 + L cycles plus the
+       sequencer's reaction (515 to 520 cycles measured), and the live side
+       waits in every row.
+     - serious
+     - Each lane holds one pending row start and begins it right after the
+       last code of its packet while its last words drain, and the golden
+       buffer tracks each lane's write row by the word index (section 4.1).
+       Two acceptance rules keep the rate (section 4.3).
+     - ``+test=workload``, ``+test=worst`` and ``+test=uneven``, each at 512
+       cycles a row
+   * - 17
+     - The read of the next row's first word after a row's last beat is not
+       covered by the acceptance rule, so at a swath start it can read a slot
+       before its first word is written.
+     - serious
+     - The read waits until the word is written or queued in every window
+       row, and the next row's first beat is not accepted before it
+       (section 4.3).
      - Every run that checks records
 
 The review also recomputed and found sound the 24-bit accumulators, the write

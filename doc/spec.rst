@@ -193,12 +193,23 @@ and 1 (columns 0 to 1,023) and half B holds stripes 2 and 3, and lane word j of
 stripe s is stored at address 128 (s mod 2) + j.
 
 Golden row g may start once live row g-4 has been completed, that is, once g-3
-live rows have been completed since reset, and all enabled lanes have finished
-row g-1. Golden row y+3 is then decoded while live row y is compared, and the
-slot that it overwrites held row y-3, which no window of row y or later reads.
+live rows have been completed since reset. A live row counts as completed in
+the cycle in which its last beat is in the live port register, because that
+beat reads only the next row's window. Golden row y+3 is then decoded while
+live row y is compared, and the slot that it overwrites held row y-3, which no
+window of row y or later reads. At the start of a swath the lanes fill the free
+slots back to back.
+
 All enabled lanes start a row together and then run independently within it. A
-disabled lane ignores the row start. At the start of a swath the lanes fill the
-free slots back to back.
+disabled lane ignores the row start. Each lane holds one pending row start, so
+the start of row g is issued while the lanes still parse row g-1. A lane begins
+the pending row in the cycle after the last code of its current packet, while
+the last words of that row still drain to the golden buffer, so a lane decodes
+one pixel in every cycle across row boundaries. The start of row g is issued
+once every lane can take a start and no lane still owes words of a row older
+than g-1. The golden buffer follows each lane's write row by the word index,
+because word 127 ends a lane's row. The lanes are therefore at most one row
+apart.
 
 4.2 Lane latency and pending writes
 -----------------------------------
@@ -206,8 +217,7 @@ free slots back to back.
 The lane latency L is the number of cycles from the parse of the last code of a
 word to its arrival at the golden buffer.
 
-   **Open value:** L = <to be stated from the lane RTL>. The queue depth below
-   holds for any L up to 8.
+The lane latency is L = 3 cycles.
 
 The last words of golden row y+3 reach half A about 512 + L cycles after the
 row starts. By then live row y+1 reads half A in each cycle (beats 0 to 254 of
@@ -220,15 +230,17 @@ data. The queue follows these rules:
 - One entry a cycle drains into a macro that is not read in that cycle.
 - A read of a word that is in the queue returns the data from the queue, and
   the newest entry for the address wins.
-- While fewer than 2 entries are free, ``word_ready`` is low to both lanes of
-  the half and the lanes stall, so no word is lost.
+- The 8 entries of a half are split into 4 for each of its two lanes, so a read
+  address matches at most one entry. While a lane's 4 entries are taken, or
+  while its next word's column still waits in the queue from an older row, its
+  ``word_ready`` is low and the lane stalls, so no word is lost.
 - No macro sees a read and a write in the same cycle.
 
 The words that meet a read of their macro in steady state are those of the last
 L + 3 cycles of the row. The two lanes of a half deliver one word in two
-cycles, which makes at most (L + 3)/2 words, or 5.5 at L = 8. Two more entries
-are kept free because both lanes can deliver in the same cycle, which gives the
-8 entries. Each half is idle for about half of each row (half A from beat 255
+cycles, which makes at most (L + 3)/2 = 3 words at L = 3, or 2 for each lane.
+Both lanes of a half can deliver in the same cycle, and the last words of the
+previous row can still wait, so 4 entries are kept for each lane. Each half is idle for about half of each row (half A from beat 255
 on), and the queue drains then. When the golden stream pauses, the queue can
 fill beyond this, and back-pressure then slows the lanes rather than losing
 words.
@@ -244,6 +256,11 @@ Beat w of live row y may be accepted when all of the following hold:
   queued. Progress is tracked by column, for the lane that owns each word.
 - The record output has credit (section 6.4).
 - The core is out of reset and BIST is not running.
+- No lane has all 4 of its queue entries blocked by the read of this beat. The
+  live side would otherwise keep the half busy and the queue could not drain.
+- For the first beat of a swath, the whole bottom window row has been written
+  or queued. Without this rule the live side would follow the lanes word by
+  word after a cold start and lose cycles in the next rows.
 
 After the last beat of a row there is no word w+1 to read. Word FB of the next
 row's window rows is read instead. That read waits until the word is written or
@@ -386,9 +403,10 @@ has no defect, and ``defect_tlast`` is set on that record only. A beat gives at
 most one record, and records cannot outrun the 64-bit port.
 
 Records pass through an output queue of 16 entries, counting the output
-register. Live beats are accepted only while the queue holds at most 6 records.
-At most 9 beats are between acceptance and the queue, and 6 + 9 is within 16,
-so the queue cannot overflow. When ``defect_tready`` is low, records wait in
+register. Live beats are accepted only while the queue holds at most 6 records,
+counting a record that arrives in the same cycle. At most 9 beats are between
+acceptance and the queue, and 6 + 9 is within 16, so the queue cannot
+overflow. When ``defect_tready`` is low, records wait in
 order and none is lost. The queue then fills, ``live_tready`` falls, and the
 latency grows by the wait.
 
