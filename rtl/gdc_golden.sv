@@ -106,6 +106,14 @@ module gdc_golden #(
     return mask;
   endfunction
 
+  // The half is chosen by a multiplexer, because the netlist of a variable
+  // part-select write holds a negative base that the simulator reads as zero.
+  function automatic logic [MACROS-1:0] macro_mask(input logic half, input logic [SEARCH-1:0][2:0] slots);
+    logic [SLOTS-1:0] mask;
+    mask = slot_mask(slots);
+    return half ? {mask, SLOTS'(0)} : {SLOTS'(0), mask};
+  endfunction
+
   // ==========================================================================
   // Row sequencer
   // ==========================================================================
@@ -575,15 +583,11 @@ module gdc_golden #(
       if (waiting) begin
         fetch_word <= span_first;
         fetch_rows <= rows_first;
-        fetch_mask <= '0;
-        fetch_mask[span_first[8]*SLOTS +: SLOTS] <= slot_mask(rows_first);
+        fetch_mask <= macro_mask(span_first[8], rows_first);
       end else if (read_event) begin
         fetch_word <= next_word;
         fetch_rows <= next_rows;
-        fetch_mask <= '0;
-        if (next_valid) begin
-          fetch_mask[next_word[8]*SLOTS +: SLOTS] <= slot_mask(next_rows);
-        end
+        fetch_mask <= next_valid ? macro_mask(next_word[8], next_rows) : '0;
       end
     end
   end
