@@ -75,6 +75,13 @@ class Defect:
     amplitude: int
 
 
+def plant_defect(image, row, column, rows, columns, magnitude):
+    area = image[row:row + rows, column:column + columns].astype(np.int32)
+    amplitude = -magnitude if area.mean() > 127 else magnitude
+    image[row:row + rows, column:column + columns] = np.clip(area + amplitude, 0, 255)
+    return Defect(row, column, rows, columns, amplitude)
+
+
 def plant_defects(image, rng, count, span, height):
     defects = []
     for _ in range(count):
@@ -82,11 +89,8 @@ def plant_defects(image, rng, count, span, height):
         columns = int(rng.integers(1, 7))
         row = int(rng.integers(0, height - rows + 1))
         column = int(rng.integers(span.first_column, span.last_column - columns + 2))
-        area = image[row:row + rows, column:column + columns].astype(np.int32)
         magnitude = int(rng.integers(70, 121))
-        amplitude = -magnitude if area.mean() > 127 else magnitude
-        image[row:row + rows, column:column + columns] = np.clip(area + amplitude, 0, 255)
-        defects.append(Defect(row, column, rows, columns, amplitude))
+        defects.append(plant_defect(image, row, column, rows, columns, magnitude))
     return defects
 
 
@@ -117,6 +121,7 @@ class Swath:
     defects: list = field(default_factory=list)
     shifts: list = field(default_factory=list)
     stripe_beats: dict = field(default_factory=dict)
+    boundary: list = field(default_factory=list)
 
 
 def shifted_swath(seed, height, enable, thresholds, band_shifts, defect_count,
@@ -163,10 +168,33 @@ def case_band_shift():
     return [shifted_swath(505, 96, 0b1111, (64, 64, 64, 64), shifts, 12)]
 
 
+# Defects halfway between the thresholds of two neighbouring swaths, in the
+# last rows of the first and the first rows of the second. A swath end or start
+# compared with the other swath's thresholds then gives other records.
+def plant_boundary(swath, rows, other, edge_column):
+    span = model.span_of(swath.config.enable)
+    for stripe in span.stripes:
+        own = swath.config.thresholds[stripe]
+        theirs = other.config.thresholds[stripe]
+        assert abs(own - theirs) >= 8, "thresholds of stripe %d too close" % stripe
+        magnitude = (own + theirs) // 2
+        for row in rows:
+            column = model.STRIPE_WIDTH * stripe + 96 + 53 * (row % 8)
+            swath.boundary.append(plant_defect(swath.live, row, column, 1, 3, magnitude))
+        if stripe == edge_column // model.STRIPE_WIDTH:
+            swath.boundary.append(plant_defect(swath.live, rows[0], edge_column, 1, 6, magnitude))
+
+
 def case_small():
-    first = shifted_swath(606, 16, 0b1111, (40, 44, 48, 52), [(0, 0)], 4)
-    second = shifted_swath(607, 16, 0b1100, (30, 30, 36, 36), [(0, 0)], 4)
-    return [first, second]
+    swaths = [shifted_swath(606, 16, 0b1111, (40, 44, 48, 52), [(0, 0)], 4),
+              shifted_swath(607, 16, 0b1100, (30, 30, 36, 36), [(0, 0)], 4),
+              shifted_swath(608, 16, 0b1111, (56, 60, 24, 26), [(0, 0)], 4)]
+    for before, after in zip(swaths, swaths[1:]):
+        height = before.config.height
+        plant_boundary(before, [height - 1, height - 2, height - 3], after,
+                       model.span_of(before.config.enable).last_column - 10)
+        plant_boundary(after, [0, 1, 2], before, model.span_of(after.config.enable).first_column + 1)
+    return swaths
 
 
 CASES = {
@@ -265,6 +293,47 @@ def check_registration(name, swath, result):
                 "%s: band %d has equal sums" % (name, registration.band)
 
 
+def changed_positions(swath, result, thresholds):
+    plane = model.golden_plane(swath.golden, result.span, result.height)
+    other = model.compare(plane, swath.live, result.span, result.height, thresholds, result.band_offsets)
+    return {model.unpack_record(word)[:2] for _, word in set(other) ^ set(result.records)}
+
+
+def check_boundaries(name, swaths, results):
+    for index in range(len(swaths) - 1):
+        before, after = swaths[index], swaths[index + 1]
+        first, second = results[index], results[index + 1]
+        if not (before.boundary and after.boundary):
+            continue
+
+        # Last rows under the next thresholds
+        height = first.height
+        last_beat = first.span.first_beat + first.span.beats - 1
+        end = changed_positions(before, first, after.config.thresholds)
+        for row in range(height - 3, height):
+            assert any(r == row for r, _ in end), \
+                "%s: row %d of swath %d gives the same records with the next thresholds" % (name, row, index)
+        assert end & {(height - 1, last_beat - 2), (height - 1, last_beat - 1)}, \
+            "%s: last beats of swath %d give the same records with the next thresholds" % (name, index)
+
+        # First rows under the previous thresholds
+        first_beat = second.span.first_beat
+        start = changed_positions(after, second, before.config.thresholds)
+        for row in range(3):
+            assert any(r == row for r, _ in start), \
+                "%s: row %d of swath %d gives the same records with the previous thresholds" % (
+                    name, row, index + 1)
+        assert start & {(0, first_beat), (0, first_beat + 1)}, \
+            "%s: first beats of swath %d give the same records with the previous thresholds" % (
+                name, index + 1)
+
+    # The testbench checks a swath end without a defect
+    if any(swath.boundary for swath in swaths):
+        for index, result in enumerate(results):
+            assert model.unpack_record(result.records[-1][1])[2] == 0, \
+                "%s: the last beat of swath %d has a defect" % (name, index)
+
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -325,6 +394,7 @@ def main():
             check_stream(name, swath, result)
             check_records(name, swath, result)
             check_registration(name, swath, result)
+        check_boundaries(name, swaths, results)
 
         sizes, gold, live, records = write_case(out / name, results)
         for file_name, size in sizes.items():

@@ -26,6 +26,10 @@ module gdc_tb;
   localparam int ERROR_LIMIT    = 10;
   localparam int IDLE_CYCLES    = 4000;
   localparam int POLL_LIMIT     = 400;
+  localparam int HOLD_CYCLES    = 300;
+  localparam int PAUSE_ROW      = 9;
+  localparam int PAUSE_BEATS    = 8;
+  localparam int PAUSE_CYCLES   = 100;
 
   localparam logic [31:0] IDCODE          = 32'h16DC_0001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
@@ -141,6 +145,9 @@ module gdc_tb;
   int          swath_live_start [MAX_SWATHS + 1];
   int          swath_gold_start [MAX_SWATHS + 1];
   int          swath_band_start [MAX_SWATHS];
+  int          swath_gold_ready [MAX_SWATHS];
+  int          expected_ends;
+  int          expected_empty_ends;
 
   // ==========================================================================
   // Run state
@@ -190,9 +197,12 @@ module gdc_tb;
   longint      last_transfer  = 0;
   int          latency_fixed  = -1;
   int          latency_max    = 0;
+  int          ends_seen      = 0;
+  int          empty_ends     = 0;
 
-  int          ring_ticket  = 0;
-  int          ring_serving = 0;
+  int          ring_ticket   = 0;
+  int          ring_serving  = 0;
+  int          restage_swath = -1;
 
   // ==========================================================================
   // Clocks
@@ -265,6 +275,21 @@ module gdc_tb;
       4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110, 4'b1100, 4'b0111, 4'b1110, 4'b1111: return 1'b1;
       default: return 1'b0;
     endcase
+  endfunction
+
+  // First golden beat of a row of a swath, counted by the packet ends of its stripes
+  function automatic int gold_row_first(input int swath, input int row);
+    int packets;
+    int index;
+    packets = 0;
+    index = swath_gold_start[swath];
+    while (index < swath_gold_start[swath + 1] && packets < row * swath_row_beats[swath] / 128) begin
+      if (gold_beats[index][66]) begin
+        packets++;
+      end
+      index++;
+    end
+    return index;
   endfunction
 
   task automatic load_case();
@@ -349,6 +374,23 @@ module gdc_tb;
         finish_run();
       end
       swath_gold_start[swath_count] = gold_count;
+    end
+
+    // A swath's first live beat needs golden rows 0 to 2 whole
+    for (int s = 0; s < swath_count; s++) begin
+      swath_gold_ready[s] = gold_row_first(s, 3);
+    end
+
+    // Swath ends in the records
+    expected_ends = 0;
+    expected_empty_ends = 0;
+    for (int i = 0; i < record_count; i++) begin
+      if (records[i][64]) begin
+        expected_ends++;
+        if (records[i][39:36] == 4'b0000) begin
+          expected_empty_ends++;
+        end
+      end
     end
 
     $display("case %s: %0d swaths, %0d golden beats, %0d live beats, %0d records",
@@ -449,6 +491,32 @@ module gdc_tb;
     end
   endtask
 
+  // defect_tlast marks the record of a swath's last beat and no other, and that record is
+  // sent even when its mask is empty
+  task automatic check_swath_end(input logic [64:0] seen);
+    int swath;
+    bit swath_end;
+
+    swath = record_swath;
+    swath_end = int'(seen[63:49]) == swath_height[swath] - 1 &&
+                int'(seen[48:40]) == swath_first_beat[swath] + swath_row_beats[swath] - 1;
+    if (seen[64] != swath_end) begin
+      report_error($sformatf("defect_tlast %b on the record of row %0d beat %0d in swath %0d",
+                             seen[64], seen[63:49], seen[48:40], swath));
+    end
+    if (seen[39:36] == 4'b0000 && !swath_end) begin
+      report_error($sformatf("record of row %0d beat %0d has an empty mask but does not end swath %0d",
+                             seen[63:49], seen[48:40], swath));
+    end
+
+    if (seen[64]) begin
+      ends_seen++;
+      if (seen[39:36] == 4'b0000) begin
+        empty_ends++;
+      end
+    end
+  endtask
+
   task automatic check_record();
     logic [64:0] seen;
     seen = {defect_tlast, defect_tdata};
@@ -467,6 +535,7 @@ module gdc_tb;
       end else begin
         if (!record_waiting) begin
           record_waiting = 1'b1;
+          check_swath_end(seen);
           if (seen !== records[record_index]) begin
             report_error($sformatf("record %0d is %h (row %0d beat %0d), expected %h (row %0d beat %0d)",
                                    record_index, seen, seen[63:49], seen[48:40], records[record_index],
@@ -494,6 +563,18 @@ module gdc_tb;
   // ==========================================================================
   // Port monitor
   // ==========================================================================
+
+  // Golden beats taken before this edge, against the whole of rows 0 to 2
+  task automatic check_swath_start();
+    int taken;
+    taken = gold_index - int'(gold_fired);
+    for (int s = 0; s < swath_count; s++) begin
+      if (live_index == swath_live_start[s] && taken < swath_gold_ready[s]) begin
+        report_error($sformatf("first live beat of swath %0d taken after %0d golden beats, before rows 0 to 2 (%0d)",
+                               s, taken - swath_gold_start[s], swath_gold_ready[s] - swath_gold_start[s]));
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -528,6 +609,7 @@ module gdc_tb;
       live_waits = live_waits + 1;
     end
     if (live_fired) begin
+      check_swath_start();
       accept_cycle[live_index] = cycle;
       live_index = live_index + 1;
       last_progress = cycle;
@@ -604,6 +686,18 @@ module gdc_tb;
     ring_shift = 1'b0;
   endtask
 
+  // Status out and the next word in, in one pass
+  task automatic ring_exchange(input logic [51:0] value, output logic [51:0] status);
+    for (int i = 0; i < 52; i++) begin
+      status[i] = ring_sdo;
+      ring_shift = 1'b1;
+      ring_sdi = value[i];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_sdi = 1'b0;
+  endtask
+
   task automatic ring_pulse_update();
     ring_update = 1'b1;
     @(negedge ring_clk);
@@ -668,12 +762,69 @@ module gdc_tb;
     wait_staged();
   endtask
 
-  // Swath s+1 is configured once swath s has taken its own configuration
+  // The swath is staged with a wrong word first. The right word goes in while the status
+  // leaves, and its update replaces the one that waits. A ring reset then falls in the wait
+  // for the swath start and must leave the staged word alone.
+  task automatic restage(input int swath);
+    logic [51:0] wrong;
+    logic [51:0] status;
+
+    // Other thresholds, span and height
+    wrong = swath_config[swath];
+    wrong[31:0] = ~wrong[31:0];
+    wrong[35:32] = (wrong[35:32] == 4'b0110) ? 4'b1111 : 4'b0110;
+    wrong[50:36] = wrong[50:36] + 15'd8;
+
+    // Wrong word, then the right one
+    ring_acquire();
+    ring_shift_in(wrong);
+    ring_pulse_update();
+    ring_settle();
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_settle();
+    ring_exchange(swath_config[swath], status);
+    ring_pulse_update();
+    ring_settle();
+    if (!status[37]) begin
+      report_error($sformatf("first of two updates for swath %0d not staged", swath));
+    end
+
+    // Ring reset, then a capture in the first cycle
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    $display("ring reset at cycle %0d with swath %0d staged twice", cycle, swath);
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_settle();
+    ring_shift_out(status);
+    ring_release();
+    if (!status[37]) begin
+      report_error($sformatf("configuration of swath %0d no longer staged after the ring reset", swath));
+    end
+    if (masks_valid && status[36]) begin
+      report_error("configuration error flag set after the ring reset");
+    end
+  endtask
+
+  // Each swath is staged while the one before it is in traffic. Swath 1 is staged as soon as
+  // swath 0 has taken its configuration, and later swaths only once the golden source has sent
+  // the whole swath before, which is the latest time the golden stream allows.
   task automatic feed_configs(input int first_swath);
     for (int s = first_swath; s < swath_count; s++) begin
       phase = $sformatf("configuring swath %0d", s);
       wait_taken();
-      configure(s);
+      if (s >= 2) begin
+        wait (gold_index >= swath_gold_start[s]);
+      end
+      if (s == restage_swath) begin
+        restage(s);
+      end else begin
+        configure(s);
+      end
       gold_limit = swath_gold_start[s + 1];
     end
     phase = "traffic";
@@ -913,6 +1064,8 @@ module gdc_tb;
     record_swath = 0;
     record_waiting = 1'b0;
     record_held = 1'b0;
+    ends_seen = 0;
+    empty_ends = 0;
     $display("core reset at cycle %0d", cycle);
 
     // Update held by the core reset
@@ -972,7 +1125,10 @@ module gdc_tb;
       $display("configuration transfer dropped by the ring reset, repeated");
       configure(1);
     end
-    gold_limit = gold_count;
+    gold_limit = swath_gold_start[2];
+    fork
+      feed_configs(2);
+    join_none
     phase = "traffic";
   endtask
 
@@ -997,13 +1153,38 @@ module gdc_tb;
   endtask
 
   // ==========================================================================
-  // Ring run: status between swaths
+  // Golden pause
+  // ==========================================================================
+
+  // Swath 0 runs without random gaps from row 4, so the golden side has no head start left
+  // when its stream pauses early in a row. The last words of that golden row then reach their
+  // half while the next live row reads it, and the lanes must stall rather than lose words.
+  task automatic golden_pause();
+    int pause_beat;
+    int waits;
+
+    pause_beat = gold_row_first(0, PAUSE_ROW) + PAUSE_BEATS;
+    wait (live_index >= swath_live_start[0] + 4 * swath_row_beats[0]);
+    random_gaps = 1'b0;
+    wait (gold_index >= pause_beat);
+    gold_gap = PAUSE_CYCLES;
+    waits = live_waits;
+    $display("golden pause of %0d cycles in row %0d at cycle %0d", PAUSE_CYCLES, PAUSE_ROW, cycle);
+
+    wait (live_index >= swath_live_start[0] + (PAUSE_ROW - 1) * swath_row_beats[0]);
+    random_gaps = 1'b1;
+    $display("live beats waited %0d cycles in the rows after the pause", live_waits - waits);
+  endtask
+
+  // ==========================================================================
+  // Ring run: status between swaths and a corrected update
   // ==========================================================================
 
   task automatic ring_run();
     logic [51:0] status;
 
     live_limit = swath_live_start[1];
+    restage_swath = 2;
     fork
       feed_configs(1);
     join_none
@@ -1133,8 +1314,8 @@ module gdc_tb;
     endcase
     $display("test %s on case %s, clock period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
     load_case();
-    if (case_name == "small" && swath_count != 2) begin
-      report_error("the single-domain and ring runs need a case of two swaths");
+    if (case_name == "small" && swath_count != 3) begin
+      report_error("the single-domain and ring runs need a case of three swaths");
       finish_run();
     end
 
@@ -1198,6 +1379,11 @@ module gdc_tb;
         random_gaps = 1'b1;
         random_ready = 1'b1;
         start_traffic(1'b1);
+
+        // Live beats offered while the golden stream is held
+        gold_gap = HOLD_CYCLES;
+        golden_pause();
+
         wait (live_index >= live_count && gold_index >= gold_count);
         random_ready = 1'b0;
         wait_records();
@@ -1265,6 +1451,12 @@ module gdc_tb;
 
     if (test_name != "idle" && record_index != record_count) begin
       report_error($sformatf("%0d of %0d records received", record_index, record_count));
+    end
+    if (test_name != "idle") begin
+      $display("%0d swath ends marked by defect_tlast, %0d with an empty mask", ends_seen, empty_ends);
+      if (ends_seen != expected_ends || empty_ends != expected_empty_ends) begin
+        report_error($sformatf("expected %0d swath ends, %0d with an empty mask", expected_ends, expected_empty_ends));
+      end
     end
     finish_run();
   end
