@@ -52,7 +52,8 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as is
+synthesize -stages $out_dir/stages
 
 report_results                > $out_dir/results.rpt
 report_cell_usage -flat       > $out_dir/cells.rpt
