@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  gdc from RTL through placement
+# Makefile  gdc from RTL to the routed layout
 # ============================================================================
 
 DESIGN  := gdc
@@ -18,18 +18,22 @@ FLOW_BUILD := build/flow
 NETLIST    := $(FLOW_BUILD)/synth/$(DESIGN).v
 RESULTS    := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base
 DEFS       := $(FLOW_BUILD)/def
+NETLISTS   := $(FLOW_BUILD)/netlist
 KEYS       := $(FLOW_BUILD)/keys
 CHECKS     := $(FLOW_BUILD)/checks
 
 include tools/tools.mk
+include tools/equiv.mk
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
-             SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)"
+             SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
+             FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)"
 
-.PHONY: all synth floorplan global-place detail-place place timing-place \
-        check-floorplan check-floorplan-bad ci-flow picture clean-flow FORCE
+.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final \
+        gds timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-bad ci-flow early ci \
+        picture clean-flow FORCE
 
-all: place
+all: final
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -48,6 +52,10 @@ $(eval $(call key,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,,$(TO
 $(eval $(call key,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/tracks.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl,$(NETLIST),$(TOOL_VERSIONS)))
 $(eval $(call key,global_place,$(KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/pins.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call key,detail_place,$(KEYS)/global_place.key flow/config.mk,$(RESULTS)/3_3_place_gp.odb))
+$(eval $(call key,cts,$(KEYS)/detail_place.key flow/config.mk flow/post_cts.tcl,$(RESULTS)/3_5_place_dp.odb))
+$(eval $(call key,global_route,$(KEYS)/cts.key flow/config.mk flow/route_layers.tcl,$(RESULTS)/4_cts.odb))
+$(eval $(call key,detail_route,$(KEYS)/global_route.key flow/config.mk flow/fill.tcl,$(RESULTS)/5_1_grt.odb))
+$(eval $(call key,final,$(KEYS)/detail_route.key flow/config.mk,$(RESULTS)/5_route.odb))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -85,18 +93,74 @@ $(RESULTS)/3_3_place_gp.odb: $(KEYS)/global_place.key
 $(RESULTS)/3_5_place_dp.odb: $(KEYS)/detail_place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(DEFS)/4_cts.def
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key
+	$(ORFS) do-4_1_cts do-4_cts
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global-route: $(DEFS)/5_1_grt.def
+detail-route: $(DEFS)/5_route.def
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/global_route.key
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(KEYS)/detail_route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database, sign-off DEF and GDS
+# ----------------------------------------------------------------------------
+
+final: $(DEFS)/6_final.def gds
+
+$(RESULTS)/6_final.odb: $(KEYS)/final.key
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+# Stage timing
+# ----------------------------------------------------------------------------
+
+# Functional timing of a stage at both corners: $(call timing,TARGET,STAGE,PARASITICS,TREE)
+define timing
+timing-$(1): $(CHECKS)/$(2).timing.rpt
+
+$(CHECKS)/$(2).timing.rpt: $(RESULTS)/$(2).odb flow/report_timing.tcl $(SDC_FILES)
+	@mkdir -p $(CHECKS)
+	$(LAYOUT_ENV) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ODB=$(CURDIR)/$$< SDC=$(FLOW_SDC) PARASITICS=$(3) TREE=$(4) REPORT=$(CURDIR)/$$@ \
+	  $$(call layout,flow/report_timing.tcl,$(CHECKS)/$(2).timing.log)
+	@sed -n '/^wns/,/^hold_failing/p' $$@
+endef
+
+$(eval $(call timing,place,3_5_place_dp,placement,0))
+$(eval $(call timing,cts,4_cts,placement,1))
+$(eval $(call timing,grt,5_1_grt,global_route,1))
+$(eval $(call timing,final,6_final,extraction,1))
+
+# ----------------------------------------------------------------------------
+# Stage copies
+# ----------------------------------------------------------------------------
+
 $(DEFS)/%.def: $(RESULTS)/%.odb
 	@mkdir -p $(DEFS)
 	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@ $(call layout,flow/write_def.tcl,$(DEFS)/$*.log)
 
-# Functional timing at the slow corner after detailed placement
-timing-place: $(CHECKS)/place_timing.rpt
-
-$(CHECKS)/place_timing.rpt: $(RESULTS)/3_5_place_dp.odb flow/report_timing.tcl $(SDC_FILES)
-	@mkdir -p $(CHECKS)
-	$(LAYOUT_ENV) ODB=$(CURDIR)/$< SDC=$(FLOW_SDC) REPORT=$(CURDIR)/$@ \
-	  $(call layout,flow/report_timing.tcl,$(CHECKS)/place_timing.log)
-	@sed -n '/^wns/,/^tns/p' $@
+$(NETLISTS)/%.v: $(RESULTS)/%.odb
+	@mkdir -p $(NETLISTS)
+	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(NETLISTS)/$*.log)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -107,7 +171,7 @@ FLOORPLAN_CHECK = python3 flow/check_floorplan.py \
 	--aspect $(ASPECT) --utilization $(UTILIZATION) \
 	--min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
 
-check-floorplan: $(DEFS)/3_5_place_dp.def
+check-floorplan-placed: $(DEFS)/3_5_place_dp.def
 	$(FLOORPLAN_CHECK) --legal $<
 
 # A placed design with one golden macro turned and the golden stream ports
@@ -132,6 +196,13 @@ ci-flow: $(DEFS)/3_3_place_gp.def
 	python3 flow/check_reports.py $(CHECKS)/ci
 	$(FLOORPLAN_CHECK) $<
 
+# Constraints of every mode against the specification's limits, and taps
+early: $(DEFS)/3_5_place_dp.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+ci:
+	bash scripts/ci.sh
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -147,6 +218,6 @@ doc/figures/placement.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
-	       $(FLOW_BUILD)/synth $(DEFS) $(KEYS) $(CHECKS)
+	       $(FLOW_BUILD)/synth $(DEFS) $(NETLISTS) $(KEYS) $(CHECKS) $(FLOW_BUILD)/equiv
 
 FORCE:

@@ -25,8 +25,10 @@ set_clock_uncertainty -hold  0.050 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST controller owns every macro port, so only the BIST side is timed
-set_case_analysis 1 [get_pins {u_mbist.bist_en_q$_DFFE_PP0P_/Q}]
+# The BIST controller owns every macro port, so only the BIST side is
+# timed. Synthesis appends the cell kind to the flop's name
+# (bist_en_q$_DFFE_PP0P_), so the pattern leaves that ending open
+set_case_analysis 1 [get_pins {u_mbist.bist_en_q$*/Q}]
 
 # ----------------------------------------------------------------------------
 # Ports

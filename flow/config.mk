@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20
 export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 # Timing is read at both corners in every step, so repairs see hold at the
 # fast corner and setup at the slow one
@@ -43,11 +44,11 @@ export GDC_SDC = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 # The outline is a rectangle 1.5 times as wide as it is high, at 56%
-# utilization. Its height in rows is the one figure to set, from the
-# measured cell area at RTL freeze: 356 rows of 3.78 um give the planned
-# core of 2,018 x 1,346 um
+# utilization. PLACED_AREA is the one figure to set: cells and macros after
+# detailed placement, scan flops and repair buffers included, in um2. The
+# height in rows follows from it, rounded up
 UTILIZATION = 56
-CORE_ROWS   = 356
+PLACED_AREA = 1653000
 ROW_HEIGHT  = 3.78
 SITE_WIDTH  = 0.48
 ASPECT      = 1.5
@@ -56,6 +57,8 @@ MARGIN_Y    = 11.34
 
 microns = $(if $(1),$(shell awk 'BEGIN { printf "%.2f", $(1) }'))
 
+CORE_ROWS   := $(shell awk 'BEGIN { rows = sqrt($(PLACED_AREA) * 100 / $(UTILIZATION) / $(ASPECT)) / $(ROW_HEIGHT); \
+                 print (rows == int(rows)) ? rows : int(rows) + 1 }')
 CORE_HEIGHT := $(call microns,$(CORE_ROWS) * $(ROW_HEIGHT))
 CORE_WIDTH  := $(call microns,int($(ASPECT) * $(CORE_HEIGHT) / $(SITE_WIDTH) + 0.5) * $(SITE_WIDTH))
 
@@ -86,3 +89,30 @@ export IO_PLACER_V                   = Metal2
 
 export PLACE_DENSITY = 0.60
 export OR_SEED       = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so clusters stay
+# within it and the root wires get buffers along the way
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the tree, so timing is repaired in POST_CTS_TCL after
+# the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# The SRAM inputs need about 0.3 to 0.6 ns of hold at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so only fillers
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -138,3 +138,60 @@ foreach entry $lines {
   block_area $x [expr {$line_y - $keep_out}] [expr {$x + $line_width}] $line_y
   set x [expr {$x + $line_width + ($lane == 1 ? $centre_gap : $gap)}]
 }
+
+# ----------------------------------------------------------------------------
+# Capture registers
+# ----------------------------------------------------------------------------
+
+# A read leaves the macro 5.4 ns into the cycle, so the registers that take
+# A_DOUT and the clock gate that drives A_CLK are held in a strip along the
+# macro's pin edge, past the keep-out. Other cells may use the strip too
+set strip 20.0
+
+foreach entry [concat $gold_a $gold_b $lines] {
+  set inst [lindex $entry 1]
+  set name [$inst getName]
+  set box  [$inst getBBox]
+
+  set members {}
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    switch -glob [[$iterm getMTerm] getName] {
+      A_DOUT* {
+        lappend pin_y [[$iterm getBBox] yMin]
+        foreach load [$net getITerms] {
+          if {[$load getInst] ne $inst} {
+            lappend members [$load getInst]
+          }
+        }
+      }
+      A_CLK {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend members [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+
+  set bottom [expr {double([$box yMin]) / $units}]
+  set top    [expr {double([$box yMax]) / $units}]
+  if {[lindex $pin_y 0] < ([$box yMin] + [$box yMax]) / 2} {
+    set y0 [expr {$bottom - $keep_out - $strip}]
+    set y1 [expr {$bottom - $keep_out}]
+  } else {
+    set y0 [expr {$top + $keep_out}]
+    set y1 [expr {$top + $keep_out + $strip}]
+  }
+
+  set region [odb::dbRegion_create $block "capture_$name"]
+  odb::dbBox_create $region [$box xMin] [to_dbu $y0] [$box xMax] [to_dbu $y1]
+  set group [odb::dbGroup_create $region "capture_$name"]
+  foreach member [lsort -unique $members] {
+    $group addInst $member
+  }
+  puts [format "capture strip of %-32s %3d cells, y %8.2f to %8.2f" $name [llength [lsort -unique $members]] $y0 $y1]
+}

@@ -11,9 +11,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/gdc.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "build/flow/synth/gdc.v"
+def   = "build/flow/def/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/gdc/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,6 +30,16 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops get their scan muxes after the floorplan and the chains are stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
 # Macros
