@@ -164,8 +164,8 @@ def case_uneven():
 
 
 def case_band_shift():
-    shifts = [(5, 0), (-2, 3), (-2, 3)]
-    return [shifted_swath(505, 96, 0b1111, (64, 64, 64, 64), shifts, 12)]
+    shifts = [(5, 0), (-2, 3), (-2, 3), (-5, -5), (-5, -5)]
+    return [shifted_swath(505, 160, 0b1111, (64, 64, 64, 64), shifts, 12)]
 
 
 # Defects halfway between the thresholds of two neighbouring swaths, in the

@@ -11,13 +11,15 @@ module gdc_tb;
   // ==========================================================================
 
   localparam int MAX_GOLD_BEATS = 65536;
-  localparam int MAX_LIVE_BEATS = 65536;
+  localparam int MAX_LIVE_BEATS = 131072;
   localparam int MAX_RECORDS    = 65536;
   localparam int MAX_SWATHS     = 8;
   localparam int MAX_BANDS      = 64;
   localparam int META_LINES     = 4 + 3 * MAX_SWATHS;
 
   localparam int LATENCY_LIMIT  = 11;
+  localparam int RECORD_EDGES   = 9;
+  localparam int CREDIT_LIMIT   = 6;
   localparam int ROW_LIMIT      = 512;
   localparam int STEADY_ROW     = 4;
   localparam int RELEASE_EDGES  = 3;
@@ -30,9 +32,11 @@ module gdc_tb;
   localparam int PAUSE_ROW      = 9;
   localparam int PAUSE_BEATS    = 8;
   localparam int PAUSE_CYCLES   = 100;
+  localparam int PAUSE_HOLD     = 64;
 
   localparam logic [31:0] IDCODE          = 32'h16DC_0001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
@@ -148,6 +152,7 @@ module gdc_tb;
   int          swath_gold_ready [MAX_SWATHS];
   int          expected_ends;
   int          expected_empty_ends;
+  bit          beat_record  [MAX_LIVE_BEATS];
 
   // ==========================================================================
   // Run state
@@ -200,9 +205,16 @@ module gdc_tb;
   int          ends_seen      = 0;
   int          empty_ends     = 0;
 
+  bit          record_due [16];
+  int          queue_after [4];
+  int          queue_held     = 0;
+  int          queue_peak     = 0;
+  int          queue_full     = 0;
+
   int          ring_ticket   = 0;
   int          ring_serving  = 0;
   int          restage_swath = -1;
+  bit          clear_next    = 1'b0;
 
   // ==========================================================================
   // Clocks
@@ -381,9 +393,24 @@ module gdc_tb;
       swath_gold_ready[s] = gold_row_first(s, 3);
     end
 
-    // Swath ends in the records
+    // Swath ends in the records, and the live beats that give a record
     expected_ends = 0;
     expected_empty_ends = 0;
+    begin
+      int swath;
+      swath = 0;
+      for (int i = 0; i < record_count; i++) begin
+        int position;
+        position = int'(records[i][48:40]) - swath_first_beat[swath];
+        if (swath < swath_count && position >= 0 && position < swath_row_beats[swath] &&
+            int'(records[i][63:49]) < swath_height[swath]) begin
+          beat_record[swath_live_start[swath] + int'(records[i][63:49]) * swath_row_beats[swath] + position] = 1'b1;
+        end
+        if (records[i][64]) begin
+          swath++;
+        end
+      end
+    end
     for (int i = 0; i < record_count; i++) begin
       if (records[i][64]) begin
         expected_ends++;
@@ -608,6 +635,33 @@ module gdc_tb;
     if (live_tvalid && !live_tready && live_index >= steady_begin && live_index < steady_end) begin
       live_waits = live_waits + 1;
     end
+
+    // Output queue model. A record enters the queue RECORD_EDGES edges after its beat and leaves
+    // at its handshake. live_tready rises one edge after the decision, so a beat taken at this
+    // edge was cleared against the queue two edges ago plus the record that was then arriving.
+    if (!rst_n) begin
+      record_due = '{default: 1'b0};
+      queue_after = '{default: 0};
+      queue_held = 0;
+    end else begin
+      queue_held = queue_held + int'(record_due[int'((cycle - RECORD_EDGES) & 15)])
+                 - int'(defect_tvalid && defect_tready);
+      if (live_fired) begin
+        int counted;
+        counted = queue_after[int'((cycle - 2) & 3)] + int'(record_due[int'((cycle - RECORD_EDGES - 1) & 15)]);
+        if (counted > CREDIT_LIMIT) begin
+          report_error($sformatf("live beat taken with %0d records counted in the output queue, more than %0d",
+                                 counted, CREDIT_LIMIT));
+        end
+        if (counted == CREDIT_LIMIT) begin
+          queue_full = queue_full + 1;
+        end
+      end
+      record_due[int'(cycle & 15)] = live_fired && beat_record[live_index];
+      queue_after[int'(cycle & 3)] = queue_held;
+      queue_peak = (queue_held > queue_peak) ? queue_held : queue_peak;
+    end
+
     if (live_fired) begin
       check_swath_start();
       accept_cycle[live_index] = cycle;
@@ -758,7 +812,11 @@ module gdc_tb;
   endtask
 
   task automatic configure(input int swath);
-    ring_write(swath_config[swath]);
+    logic [51:0] value;
+    value = swath_config[swath];
+    value[51] = value[51] | clear_next;
+    clear_next = 1'b0;
+    ring_write(value);
     wait_staged();
   endtask
 
@@ -895,6 +953,49 @@ module gdc_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
+  // Instruction scan that rests in Pause-IR after bit 1
+  task automatic tap_instruction_paused(input logic [3:0] code);
+    logic bit_out;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, code[i], captured[i]);
+      if (i == 1) begin
+        repeat (3) tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (captured !== IR_CAPTURE) begin
+      report_error($sformatf("instruction register captured %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+    end
+  endtask
+
+  // Data scan that rests in Pause-DR after bit pause_at and then shifts on
+  task automatic tap_data_paused(input int length, input int pause_at, input logic [31:0] value,
+                                 output logic [31:0] result);
+    logic bit_out;
+    result = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == pause_at || i == length - 1, value[i], result[i]);
+      if (i == pause_at) begin
+        repeat (3) tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
   // Called on the falling edge that releases tap_trst_n, so the first step is the first cycle
   task automatic tap_read_idcode_after_reset();
     logic bit_out;
@@ -912,7 +1013,9 @@ module gdc_tb;
 
   // With deferred set, the core stays in reset while the ring sends a wrong word and then the
   // real one. The first request waits for the core, so the second update meets a busy handshake
-  // and must load the data register once the first transfer has finished.
+  // and must load the data register once the first transfer has finished. The wrong word has an
+  // invalid lane mask, and the CONFIG error that it leaves shows that the core staged it whole
+  // before the real word. The next configuration word clears the error.
   logic [2:0] power_on_done;
 
   task automatic power_on(input bit deferred);
@@ -927,7 +1030,7 @@ module gdc_tb;
 
     wrong = swath_config[0];
     wrong[7:0] = 8'd0;
-    wrong[35:32] = 4'b0001;
+    wrong[35:32] = 4'b0101;
     wrong[50:36] = 15'd8;
 
     // Three branches joined by flags: a plain join does not build with line coverage
@@ -970,6 +1073,14 @@ module gdc_tb;
     wait (power_on_done == 3'b111);
 
     wait_staged();
+    if (deferred) begin
+      logic [51:0] status;
+      ring_read(status);
+      if (!status[36]) begin
+        report_error("no CONFIG error from the first of two deferred updates, so the core never staged it");
+      end
+      clear_next = 1'b1;
+    end
   endtask
 
   // ==========================================================================
@@ -1149,6 +1260,21 @@ module gdc_tb;
     repeat (3) @(negedge tap_tck);
     tap_trst_n = 1'b1;
     tap_read_idcode_after_reset();
+
+    // BYPASS and then IDCODE through Pause-IR, and IDCODE read with a rest in Pause-DR
+    begin
+      logic [31:0] code;
+      tap_instruction_paused(IR_BYPASS);
+      tap_data(8, 32'hC5, code);
+      if (code[7:0] !== 8'h8A) begin
+        report_error($sformatf("bypass returned %h for %h, expected %h", code[7:0], 8'hC5, 8'h8A));
+      end
+      tap_instruction_paused(IR_IDCODE);
+      tap_data_paused(32, 15, 32'h0, code);
+      if (code !== IDCODE) begin
+        report_error($sformatf("IDCODE read %h through Pause-DR, expected %h", code, IDCODE));
+      end
+    end
     phase = "traffic";
   endtask
 
@@ -1158,12 +1284,21 @@ module gdc_tb;
 
   // Swath 0 runs without random gaps from row 4, so the golden side has no head start left
   // when its stream pauses early in a row. The last words of that golden row then reach their
-  // half while the next live row reads it, and the lanes must stall rather than lose words.
+  // half while live row PAUSE_ROW - 2 reads it. The live side must yield to the full queue, and
+  // no word may be lost, which the records and the best sums show.
+  //
+  // A lane that is not held takes a beat in at most 64 cycles, because each code has at least
+  // one bit. A golden beat that waits longer while that live row runs means that a lane sat on a
+  // full queue, so the live side kept its half busy.
   task automatic golden_pause();
     int pause_beat;
+    int late_end;
     int waits;
+    int held;
+    int longest;
 
     pause_beat = gold_row_first(0, PAUSE_ROW) + PAUSE_BEATS;
+    late_end = gold_row_first(0, PAUSE_ROW + 2);
     wait (live_index >= swath_live_start[0] + 4 * swath_row_beats[0]);
     random_gaps = 1'b0;
     wait (gold_index >= pause_beat);
@@ -1171,9 +1306,25 @@ module gdc_tb;
     waits = live_waits;
     $display("golden pause of %0d cycles in row %0d at cycle %0d", PAUSE_CYCLES, PAUSE_ROW, cycle);
 
-    wait (live_index >= swath_live_start[0] + (PAUSE_ROW - 1) * swath_row_beats[0]);
+    // Live row that reads the late golden row
+    wait (live_index >= swath_live_start[0] + (PAUSE_ROW - 2) * swath_row_beats[0]);
+    held = 0;
+    longest = 0;
+    while (live_index < swath_live_start[0] + (PAUSE_ROW - 1) * swath_row_beats[0]) begin
+      @(posedge clk);
+      held = (gold_tvalid && !gold_tready && gold_index < late_end) ? held + 1 : 0;
+      longest = (held > longest) ? held : longest;
+    end
     random_gaps = 1'b1;
-    $display("live beats waited %0d cycles in the rows after the pause", live_waits - waits);
+
+    $display("live beats waited %0d cycles after the pause, golden beats at most %0d", live_waits - waits, longest);
+    if (live_waits == waits) begin
+      report_error("the golden pause held no live beat, so the pending-write queue never filled");
+    end
+    if (longest > PAUSE_HOLD) begin
+      report_error($sformatf("a golden beat of rows %0d to %0d waited %0d cycles while live row %0d read them",
+                             PAUSE_ROW, PAUSE_ROW + 1, longest, PAUSE_ROW - 2));
+    end
   endtask
 
   // ==========================================================================
@@ -1201,6 +1352,31 @@ module gdc_tb;
   // Band offsets in status
   // ==========================================================================
 
+  // Where the offset changes, the live source stops before the band's first beat, and that beat
+  // is offered one clk cycle after the capture command is taken. The core samples the status
+  // within four clk cycles of the command, and the new offset comes into use four edges after
+  // the beat is accepted, so the capture must still show the previous band's offset.
+  task automatic capture_before_band(input int first_beat, input logic [9:0] expected, input int band);
+    logic [51:0] status;
+
+    live_limit = first_beat;
+    wait (live_index >= first_beat);
+    ring_acquire();
+    ring_capture = 1'b1;
+    @(posedge ring_clk);
+    @(posedge clk);
+    live_limit = live_count;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_settle();
+    ring_shift_out(status);
+    ring_release();
+    if (status[9:0] !== expected) begin
+      report_error($sformatf("status captured before band %0d shows offset %s, expected %s from the band before",
+                             band, offset_text(status[9:0]), offset_text(expected)));
+    end
+  endtask
+
   task automatic band_checks();
     logic [51:0] status;
     int rows;
@@ -1209,6 +1385,12 @@ module gdc_tb;
 
     for (int s = 0; s < swath_count; s++) begin
       for (int b = 0; b < (swath_height[s] + 31) / 32; b++) begin
+        expected = band_offsets[swath_band_start[s] + b];
+        if (b > 0 && band_offsets[swath_band_start[s] + b - 1] != expected) begin
+          capture_before_band(swath_live_start[s] + 32 * b * swath_row_beats[s],
+                              band_offsets[swath_band_start[s] + b - 1], b);
+        end
+
         rows = swath_height[s] - 32 * b;
         if (rows > 32) begin
           rows = 32;
@@ -1216,7 +1398,6 @@ module gdc_tb;
         middle = 32 * b + rows / 2;
         wait (live_index >= swath_live_start[s] + middle * swath_row_beats[s]);
         ring_read(status);
-        expected = band_offsets[swath_band_start[s] + b];
         if (status[9:0] !== expected) begin
           report_error($sformatf("status offset %s in band %0d of swath %0d, expected %s",
                                  offset_text(status[9:0]), b, s, offset_text(expected)));
@@ -1392,8 +1573,10 @@ module gdc_tb;
       end
 
       "band_shift": begin
+        random_ready = 1'b1;
         start_traffic(1'b1);
         band_checks();
+        random_ready = 1'b0;
         wait_records();
         final_status();
         report_latency(1'b0);
@@ -1453,6 +1636,7 @@ module gdc_tb;
       report_error($sformatf("%0d of %0d records received", record_index, record_count));
     end
     if (test_name != "idle") begin
+      $display("output queue held at most %0d records, %0d beats taken at the credit limit", queue_peak, queue_full);
       $display("%0d swath ends marked by defect_tlast, %0d with an empty mask", ends_seen, empty_ends);
       if (ends_seen != expected_ends || empty_ends != expected_empty_ends) begin
         report_error($sformatf("expected %0d swath ends, %0d with an empty mask", expected_ends, expected_empty_ends));
