@@ -130,7 +130,11 @@ Specification.
        than 2 entries are free, so a late golden row slows the lanes and no
        word is lost. The queue drains whenever its macro is not read
        (section 4.2).
-     - ``+test=stalls`` (gaps in the golden stream) and ``+test=worst``
+     - ``+test=stalls``, with a 100-cycle golden pause early in a row: the
+       records and best sums match the model, live beats are held after the
+       pause, and no golden beat of the late row waits more than 64 cycles
+       while live data reads it. Without the hold on live beats the run
+       fails at 111 cycles. ``+test=worst``
    * - 12
      - The golden side starts a swath about three rows before the live side
        ends the previous one, so one instant of change is wrong for one of
@@ -143,8 +147,12 @@ Specification.
        previous swath's last live beat is accepted. The compare stage loads
        its thresholds when the new swath's first beat reaches its threshold
        stage (section 7.2).
-     - The two-swath case (second swath at half width) in ``+test=stalls``,
-       and the reset runs
+     - Case ``small`` (swaths at 1111, 1100 and 1111 with the next
+       configuration staged in traffic and defects halfway between the
+       thresholds of neighbouring swaths) in ``+test=ring``, the reset runs,
+       ``+test=stalls`` and ``+test=bist``, and a check in every traffic run
+       that a swath's first live beat waits for golden rows 0 to 2. A compare
+       stage that takes the new thresholds at once fails 6 runs.
    * - 13
      - A second ring update before the swath start can change the ring's
        data register while the core copies it, so the core loads a mixture
@@ -155,7 +163,11 @@ Specification.
        copies the data into a staging register as soon as the request is
        synchronized and acknowledges at once. The staged value is applied at
        the next swath start (section 7.1).
-     - ``+test=ring`` and ``+test=reset_ring``
+     - ``+test=ring``: a wrong word and then the right one are shifted in
+       before the swath start, a ring reset follows, and the swath must use
+       exactly the second word. A deferred pair at power-on must raise the
+       configuration error. A data register that loads during an open
+       handshake fails the run. ``+test=reset_ring``
    * - 14
      - ``defect_tlast`` had no meaning that a sparse record stream with fixed
        latency can deliver, because the last beat of a swath may have no
@@ -164,7 +176,10 @@ Specification.
      - A record is always sent for the last live beat of a swath, with a zero
        mask when it has no defect, and ``defect_tlast`` is set on that record
        only (section 6.4).
-     - Every run that checks records
+     - Every run with traffic checks that ``defect_tlast`` marks exactly the
+       record of a swath's last beat, and the swaths of case ``small`` end on
+       a beat with no defect. Dropping the record of an empty mask fails 11
+       runs.
    * - 15
      - A golden row that starts when g-4 live rows are complete overwrites
        the slot of row g-6 while live row g-4 still reads it as its top
@@ -178,8 +193,7 @@ Specification.
      - A lane decodes one pixel a cycle, so a stripe row takes 512 cycles of
        parsing. When a row starts only after every word of the previous row
        has reached the golden buffer, each row costs 512 + L cycles plus the
-       sequencer's reaction (515 to 520 cycles measured), and the live side
-       waits in every row.
+       sequencer's reaction, and the live side waits in every row.
      - serious
      - Each lane holds one pending row start and begins it right after the
        last code of its packet while its last words drain, and the golden

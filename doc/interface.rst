@@ -96,6 +96,11 @@ Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``, so ``scan_in`` and
 ``scan_out`` bits 0 to 6 are budgeted at 3.0 ns and bit 7 at 16 ns in ``func``
 and ``mbist``.
 
+Outside ``shift``, ``scan_out`` shows the last flop of each chain. Some chains
+end on data flops without a reset (accumulators and the ring's data register),
+so those bits of ``scan_out`` are undefined after reset and must not be used
+by the chip in functional operation.
+
 1.5 Clock and reset
 -------------------
 

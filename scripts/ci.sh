@@ -30,14 +30,31 @@ step() {
 # Model and function
 step model      python3 model/gdc_model.py --selftest
 step cases      bash -c "python3 model/make_cases.py --out build/ci/cases && diff -r -q -x README.rst build/ci/cases tests/cases"
-step signoff    signoff run signoff/gdc.toml --only lock,design,bench,mutants
+
+# The sign-off's function checks take about as long as the layout steps, so
+# they run beside them on their own cores
+signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff \
+  > build/ci/signoff.log 2>&1 &
+signoff_job=$!
+signoff_start=$SECONDS
 
 # Layout through global placement
-step flow       make ci-flow
-step equiv      make equiv-place
-step early      make early
-step floorplan  make check-floorplan-placed
-step floorplan_bad make check-floorplan-bad
+step flow       make ci-flow THREADS=8
+step equiv      make equiv-place THREADS=8
+step early      make early THREADS=8
+step floorplan  make check-floorplan-placed THREADS=8
+step floorplan_bad make check-floorplan-bad THREADS=8
+
+# Function checks of the sign-off
+if wait $signoff_job; then
+  passed=$((passed + 1))
+  echo "PASS  signoff  ($((SECONDS - signoff_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("signoff")
+  echo "FAIL  signoff  ($((SECONDS - signoff_start)) s), last lines of build/ci/signoff.log:"
+fi
+grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures" build/ci/signoff.log | sed 's/^/      /'
 
 echo
 if [ "$failed" -gt 0 ]; then
