@@ -49,12 +49,12 @@
     {
       "port": "ring_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "tap_trst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -233,6 +233,9 @@ module gdc_mbist (
   assign check     = check_q;
   assign check_bg  = check_bg_q;
   assign done      = done_q;
-  assign fail      = collar_fail & {16{done_q}};
+
+  // The fail bits leave unmasked. The TAP masks them with its own
+  // synchronized done, so only flops cross to tap_tck
+  assign fail      = collar_fail;
 
 endmodule
