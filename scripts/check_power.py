@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_power.py  Idle and half-width power against full load
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+# Specification, section 12.3 Workloads
+IDLE_LIMIT_PCT = 15.0
+HALF_LIMIT_PCT = 60.0
+
+RUNS = ("workload", "idle", "half")
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+MIN_ANNOTATED_PCT = 95.0
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+
+
+class ReportError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Report reading
+# ----------------------------------------------------------------------------
+
+def sections(text):
+    parts = {"header": []}
+    name = "header"
+    for line in text.splitlines():
+        found = re.match(r"^section (\w+)\s*$", line)
+        if found:
+            name = found.group(1)
+            parts[name] = []
+        else:
+            parts[name].append(line)
+    return parts
+
+
+def read_report(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReportError(f"{path}: cannot be read ({error.strerror})")
+    parts = sections(text)
+
+    header = {}
+    for line in parts["header"]:
+        if line.strip():
+            key, _, value = line.partition(" ")
+            header.setdefault(key, value.strip())
+    for key in ("run", "database", "parasitics", "corner", "clock_ns", "window_ps", "cycles"):
+        if key not in header:
+            raise ReportError(f"{path}: no {key} line")
+    window = header["window_ps"].split()
+    if len(window) != 2 or not all(value.isdigit() for value in window) or not header["cycles"].isdigit():
+        raise ReportError(f"{path}: window '{header['window_ps']}' or cycles '{header['cycles']}' unreadable")
+    begin, end = (int(value) for value in window)
+    cycles = int(header["cycles"])
+    if end <= begin or cycles <= 0:
+        raise ReportError(f"{path}: empty window {begin} to {end} ps, {cycles} cycles")
+    try:
+        clock_ns = float(header["clock_ns"])
+    except ValueError:
+        raise ReportError(f"{path}: clock period '{header['clock_ns']}' unreadable")
+    cycle_ns = (end - begin) / cycles / 1000.0
+    if abs(cycle_ns - clock_ns) > 0.01 * clock_ns:
+        raise ReportError(f"{path}: the window gives {cycle_ns:.3f} ns a cycle, the clock is {clock_ns:.3f} ns")
+
+    # Diagnostic sections need only be present
+    for name in ("clock_gates", "clocked_registers", "units", "highest"):
+        if not any(line.strip() for line in parts.get(name, [])):
+            raise ReportError(f"{path}: no {name} section")
+
+    # Activity sources
+    if "activity" not in parts:
+        raise ReportError(f"{path}: no activity section")
+    sources = {}
+    for line in parts["activity"]:
+        if not line.strip():
+            continue
+        found = re.match(r"^(\w+)\s+(\d+)\s*$", line)
+        if not found:
+            raise ReportError(f"{path}: activity line '{line}' unreadable")
+        sources[found.group(1)] = int(found.group(2))
+    if "vcd" not in sources or "unannotated" not in sources:
+        raise ReportError(f"{path}: activity section lacks the vcd or unannotated count")
+    pins = sum(sources.values())
+    annotated_pct = 100.0 * sources["vcd"] / pins if pins else 0.0
+
+    # Power by group, in watts
+    if "power" not in parts:
+        raise ReportError(f"{path}: no power section")
+    groups = {}
+    for line in parts["power"]:
+        found = re.match(rf"^(\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+{NUMBER}%\s*$", line)
+        if found and found.group(1) in GROUPS:
+            if found.group(1) in groups:
+                raise ReportError(f"{path}: {found.group(1)} row twice")
+            groups[found.group(1)] = [float(found.group(i)) for i in range(2, 6)]
+    for group in GROUPS:
+        if group not in groups:
+            raise ReportError(f"{path}: no {group} row in the power section")
+    for column, label in enumerate(("internal", "switching", "leakage", "total")):
+        parts_sum = sum(groups[group][column] for group in GROUPS[:-1])
+        total = groups["Total"][column]
+        if abs(parts_sum - total) > 1e-3 * max(abs(total), 1e-9):
+            raise ReportError(f"{path}: {label} groups add to {parts_sum:.4e} W, the total row says {total:.4e} W")
+
+    libraries = [line.split(None, 1)[1].strip() for line in parts["header"] if line.startswith("library ")]
+    macros_at_rest = instance_rows(path, parts, "macros_clock_at_rest")
+    macro_rows = instance_rows(path, parts, "macros")
+    if sorted(macros_at_rest) != sorted(macro_rows):
+        raise ReportError(f"{path}: the macros at rest are not the macros of the power section")
+    access = access_counts(path, parts, len(macro_rows))
+
+    cell = [sum(groups[group][column] for group in CELL_GROUPS) for column in range(4)]
+    return {
+        "path": path,
+        "run": header["run"],
+        "database": header["database"],
+        "parasitics": header["parasitics"],
+        "corner": header["corner"],
+        "cycles": cycles,
+        "window_us": (end - begin) / 1e6,
+        "annotated_pct": annotated_pct,
+        "cell": cell,
+        "macro": groups["Macro"],
+        "total": groups["Total"][3],
+        "libraries": libraries,
+        "macros_at_rest": sum(macros_at_rest.values()),
+        "access": access,
+        "window_s": (end - begin) * 1e-12,
+    }
+
+
+def instance_rows(path, parts, name):
+    if name not in parts:
+        raise ReportError(f"{path}: no {name} section")
+    rows = {}
+    for line in parts[name]:
+        found = re.match(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+({NUMBER})\s+(\S+)\s*$", line)
+        if found:
+            rows[found.group(2)] = float(found.group(1))
+    if not rows:
+        raise ReportError(f"{path}: no instance rows in the {name} section")
+    return rows
+
+
+# Counts of clock edges by enable state {MEN, WEN, REN}, for the functional
+# and the BIST clock pin, and of edges with an unknown enable
+def access_counts(path, parts, macro_count):
+    if "macro_access" not in parts:
+        raise ReportError(f"{path}: no macro_access section")
+    access = []
+    for line in parts["macro_access"]:
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 19 or not all(field.isdigit() for field in fields[2:]):
+            raise ReportError(f"{path}: macro_access line '{line}' unreadable")
+        counts = [int(field) for field in fields[2:]]
+        access.append({"instance": fields[0], "cell": fields[1], "functional": counts[0:8],
+                       "bist": counts[8:16], "unknown": counts[16]})
+    if len(access) != macro_count:
+        raise ReportError(f"{path}: {len(access)} macros counted in the simulation, {macro_count} in the database")
+    return access
+
+
+# ----------------------------------------------------------------------------
+# Macro energy by clock edge
+# ----------------------------------------------------------------------------
+
+def clock_pin_energies(library_path, pin, prefix):
+    try:
+        with open(library_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReportError(f"{library_path}: cannot be read ({error.strerror})")
+    if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text) or not re.search(r'voltage_unit\s*:\s*"1V"', text):
+        raise ReportError(f"{library_path}: energy unit is not 1 pF times 1 V squared")
+
+    start = re.search(rf"\bpin\s*\(\s*{pin}\s*\)", text)
+    if not start:
+        raise ReportError(f"{library_path}: no pin {pin}")
+    following = re.compile(r"\b(pin|bus)\s*\(").search(text, start.end())
+    block = text[start.end():following.start() if following else len(text)]
+
+    groups = re.findall(r'when\s*:\s*"([^"]*)"\s*;\s*rise_power\s*\(\s*"scalar"\s*\)\s*\{\s*values\s*\(\s*(' + NUMBER
+                        + r')\s*\)\s*;\s*\}\s*fall_power\s*\(\s*"scalar"\s*\)\s*\{\s*values\s*\(\s*(' + NUMBER + r')\s*\)', block)
+    if not groups or len(groups) != len(re.findall(r"\binternal_power\s*\(", block)):
+        raise ReportError(f"{library_path}: internal power of pin {pin} is not all scalar and conditional")
+
+    # Energy in pJ for each state {MEN, WEN, REN} at the edge
+    energies = []
+    for state in range(8):
+        values = {f"{prefix}MEN": state >> 2 & 1, f"{prefix}WEN": state >> 1 & 1, f"{prefix}REN": state & 1}
+        energy = 0.0
+        for condition, rise, fall in groups:
+            if evaluate(condition, values, library_path):
+                energy += float(rise) + float(fall)
+        energies.append(energy)
+    return energies
+
+
+def evaluate(condition, values, library_path):
+    words = []
+    for token in re.findall(r"\w+|[!&|()]|\S", condition):
+        if token in values:
+            words.append(str(values[token]))
+        elif token in ("!", "&", "|", "(", ")"):
+            words.append({"!": " not ", "&": " and ", "|": " or "}.get(token, token))
+        else:
+            raise ReportError(f"{library_path}: condition '{condition}' unreadable")
+    return bool(eval("".join(words), {"__builtins__": {}}))
+
+
+def access_power(report):
+    energy_pj = 0.0
+    unknown = 0
+    for macro in report["access"]:
+        library = [path for path in report["libraries"] if path.split("/")[-1].startswith(macro["cell"] + "_")]
+        if len(library) != 1:
+            raise ReportError(f"{report['path']}: {len(library)} libraries for {macro['cell']}")
+        functional = clock_pin_energies(library[0], "A_CLK", "A_")
+        bist = clock_pin_energies(library[0], "A_BIST_CLK", "A_BIST_")
+        energy_pj += sum(count * energy for count, energy in zip(macro["functional"], functional))
+        energy_pj += sum(count * energy for count, energy in zip(macro["bist"], bist))
+        unknown += macro["unknown"]
+    if unknown:
+        raise ReportError(f"{report['path']}: {unknown} macro clock edges with an unknown enable")
+    return report["macros_at_rest"] + energy_pj * 1e-12 / report["window_s"]
+
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle and half-width power against full load.")
+    parser.add_argument("reports", nargs=3, metavar="REPORT", help="reports of the workload, idle and half runs, in that order")
+    arguments = parser.parse_args()
+
+    try:
+        reports = [read_report(path) for path in arguments.reports]
+        for report in reports:
+            report["macro_access"] = access_power(report)
+    except ReportError as error:
+        print(f"check_power: {error}")
+        print("check_power: FAIL")
+        return 1
+
+    problems = []
+    for expected, report in zip(RUNS, reports):
+        if report["run"] != expected:
+            problems.append(f"{report['path']} holds run {report['run']}, not {expected}")
+        if report["annotated_pct"] < MIN_ANNOTATED_PCT:
+            problems.append(f"{report['path']}: {report['annotated_pct']:.1f}% of pins annotated, under {MIN_ANNOTATED_PCT:.0f}%")
+    for key in ("database", "parasitics", "corner"):
+        values = {report[key] for report in reports}
+        if len(values) != 1:
+            problems.append(f"the reports differ in {key}: {', '.join(sorted(values))}")
+
+    workload, idle, half = reports
+    print(f"database {workload['database']}, parasitics {workload['parasitics']}, corner {workload['corner']}")
+    print()
+    print(f"{'run':<10}{'cycles':>8}{'window':>9}{'annotated':>11}{'cells':>9}{'internal':>10}{'switching':>11}"
+          f"{'leakage':>9}{'macros':>9}{'total':>9}{'macros':>10}{'total':>9}")
+    print(f"{'':<10}{'':>8}{'':>9}{'':>11}{'':>9}{'':>10}{'':>11}{'':>9}{'router':>9}{'router':>9}{'accesses':>10}{'accesses':>9}")
+    print(f"{'':<10}{'':>8}{'(us)':>9}{'(%)':>11}" + "".join(f"{'(mW)':>{width}}" for width in (9, 10, 11, 9, 9, 9, 10, 9)))
+    for report in reports:
+        internal, switching, leakage, cell_total = (1e3 * value for value in report["cell"])
+        report["total_access"] = report["cell"][3] + report["macro_access"]
+        print(f"{report['run']:<10}{report['cycles']:>8}{report['window_us']:>9.2f}{report['annotated_pct']:>11.1f}"
+              f"{cell_total:>9.3f}{internal:>10.3f}{switching:>11.3f}{leakage:>9.4f}"
+              f"{1e3 * report['macro'][3]:>9.3f}{1e3 * report['total']:>9.3f}"
+              f"{1e3 * report['macro_access']:>10.3f}{1e3 * report['total_access']:>9.3f}")
+    print()
+
+    verdicts = []
+    if workload["cell"][3] <= 0 or workload["total"] <= 0:
+        problems.append("the workload report shows no power")
+    else:
+        verdicts.append(("idle ratio", "standard cells, idle over full load",
+                         100.0 * idle["cell"][3] / workload["cell"][3], IDLE_LIMIT_PCT))
+        verdicts.append(("half ratio", "with the router's macro power",
+                         100.0 * half["total"] / workload["total"], HALF_LIMIT_PCT))
+        verdicts.append(("half ratio", "with macro power from clock edges by state",
+                         100.0 * half["total_access"] / workload["total_access"], HALF_LIMIT_PCT))
+    for name, meaning, value, limit in verdicts:
+        status = "pass" if value <= limit else "FAIL"
+        print(f"{name}  {value:6.2f}%  limit {limit:.0f}%  {status}  ({meaning})")
+        if value > limit:
+            problems.append(f"{name} {value:.2f}% over {limit:.0f}% ({meaning})")
+
+    for problem in problems:
+        print(f"check_power: {problem}")
+    print(f"check_power: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
