@@ -1,0 +1,214 @@
+# ============================================================================
+# power.mk  Activity of the three power runs and their power
+# ============================================================================
+
+POWER_SIM := $(shell command -v poppy)
+
+POWER_DIR     := build/power
+POWER_RUNS    := workload idle half
+POWER_THREADS := 3
+POWER_ROWS    := 24
+
+# The routed database by default. An earlier stage needs its own SDC, for
+# example POWER_STAGE=4_cts POWER_SDC=$(RESULTS)/4_cts.sdc
+POWER_STAGE ?= 6_final
+POWER_ODB    = $(RESULTS)/$(POWER_STAGE).odb
+POWER_SDC   ?= $(RESULTS)/$(POWER_STAGE).sdc
+POWER_SPEF   = $(wildcard $(RESULTS)/$(POWER_STAGE).spef)
+
+POWER_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+POWER_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+POWER_MODELS = $(POWER_CELLS)/sg13g2_udp.v $(POWER_CELLS)/sg13g2_stdcell.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v)
+
+POWER_LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(POWER_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Window of each run and macro clock counts
+# ----------------------------------------------------------------------------
+
+# A second top beside the testbench dumps the netlist over the window and
+# prints its bounds. The idle run's window is the bench's idle phase. The
+# others start at the first steady row and last POWER_ROWS rows, within the
+# steady part of the swath. A module bound into each macro counts its clock
+# edges by the state of its enables, since the macro's energy depends on that
+# state at the edge and the router can only weigh it by the enables' duty
+define POWER_WINDOW
+`timescale 1ns/1ps
+module power_window;
+  string  test_name = "workload";
+  string  dump_file = "power.vcd";
+  bit     active = 1'b0;
+  longint begin_ps;
+  longint end_ps;
+  int     cycles = 0;
+
+  function automatic bit in_window();
+    if (test_name == "idle") begin
+      return gdc_tb.idle_window;
+    end
+    return gdc_tb.live_index < gdc_tb.steady_begin + $(POWER_ROWS) * gdc_tb.swath_row_beats[0]
+        && gdc_tb.live_index < gdc_tb.steady_end;
+  endfunction
+
+  initial begin
+    void'($$value$$plusargs("test=%s", test_name));
+    void'($$value$$plusargs("power_vcd=%s", dump_file));
+    $$dumpfile(dump_file);
+    $$dumpvars(0, gdc_tb.dut);
+    $$dumpoff;
+
+    if (test_name == "idle") begin
+      wait (gdc_tb.idle_window);
+    end else begin
+      wait (gdc_tb.steady_end > 0);
+      wait (gdc_tb.live_index >= gdc_tb.steady_begin);
+    end
+    @(posedge gdc_tb.clk);
+    $$dumpon;
+    active = 1'b1;
+    begin_ps = longint'($$realtime * 1000.0);
+
+    do begin
+      @(posedge gdc_tb.clk);
+      cycles++;
+    end while (in_window());
+    active = 1'b0;
+    end_ps = longint'($$realtime * 1000.0);
+    $$dumpoff;
+    $$display("POWER WINDOW %0d %0d %0d", begin_ps, end_ps, cycles);
+  end
+endmodule
+
+module power_macro_access #(parameter string CELL = "") (
+  input wire A_CLK,
+  input wire A_MEN,
+  input wire A_WEN,
+  input wire A_REN,
+  input wire A_BIST_CLK,
+  input wire A_BIST_MEN,
+  input wire A_BIST_WEN,
+  input wire A_BIST_REN
+);
+  int         functional [8] = '{default: 0};
+  int         bist [8] = '{default: 0};
+  int         unknown = 0;
+  logic [2:0] functional_state;
+  logic [2:0] bist_state;
+
+  // Sampled mid-cycle, so that a count never races the enables at the edge
+  always @(negedge gdc_tb.clk) begin
+    functional_state = {A_MEN, A_WEN, A_REN};
+    bist_state = {A_BIST_MEN, A_BIST_WEN, A_BIST_REN};
+  end
+
+  always @(posedge A_CLK) begin
+    if (power_window.active) begin
+      if ($$isunknown(functional_state)) unknown++;
+      else functional[functional_state]++;
+    end
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (power_window.active) begin
+      if ($$isunknown(bist_state)) unknown++;
+      else bist[bist_state]++;
+    end
+  end
+
+  final begin
+    $$display("POWER ACCESS %m %s %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", CELL,
+      functional[0], functional[1], functional[2], functional[3],
+      functional[4], functional[5], functional[6], functional[7],
+      bist[0], bist[1], bist[2], bist[3], bist[4], bist[5], bist[6], bist[7], unknown);
+  end
+endmodule
+
+$(foreach m,$(SRAMS),bind $(m) power_macro_access #(.CELL("$(m)")) power_access (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_BIST_CLK(A_BIST_CLK), .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN), .A_BIST_REN(A_BIST_REN));
+)
+endef
+
+$(POWER_DIR):
+	mkdir -p $@
+
+# Rewritten only when its text changes, so that an edit elsewhere in this
+# file does not repeat the simulations
+$(POWER_DIR)/power_window.sv: POWER_FORCE | $(POWER_DIR)
+	$(file > $@.new,$(POWER_WINDOW))
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+POWER_FORCE:
+
+# ----------------------------------------------------------------------------
+# Netlist and activity
+# ----------------------------------------------------------------------------
+
+$(POWER_DIR)/$(POWER_STAGE).v: $(POWER_ODB) | $(POWER_DIR)
+	ODB=$(abspath $<) NETLIST=$(abspath $@) $(POWER_LAYOUT) flow/write_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1
+
+# The cells and the macros' functional view run in four states without
+# delays. The run must pass its own checks on the netlist, or its activity
+# is not used
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/$(POWER_STAGE).v $(POWER_DIR)/power_window.sv tb/gdc_tb.sv
+	@rm -f $@ $(POWER_DIR)/$*.window
+	@start=$$(date +%s); \
+	$(POWER_SIM) sim --top gdc_tb --top power_window --timescale 1ns/1ps +define+FUNCTIONAL -nospecify \
+	  --threads $(POWER_THREADS) --seed 1 $(POWER_MODELS) $< tb/gdc_tb.sv $(POWER_DIR)/power_window.sv \
+	  +test=$* +power_vcd=$@ > $(POWER_DIR)/$*.sim.log 2>&1; \
+	status=$$?; \
+	echo "$*: simulation exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -q "^BENCH PASS" $(POWER_DIR)/$*.sim.log || { tail -20 $(POWER_DIR)/$*.sim.log; rm -f $@; exit 1; }
+	awk '/^POWER WINDOW/ { print $$3, $$4, $$5 }' $(POWER_DIR)/$*.sim.log > $(POWER_DIR)/$*.window
+	@test -s $(POWER_DIR)/$*.window || { echo "$*: no window in $(POWER_DIR)/$*.sim.log"; rm -f $@; exit 1; }
+	sed -n 's/^POWER ACCESS //p' $(POWER_DIR)/$*.sim.log > $(POWER_DIR)/$*.access
+	@echo "$*: window $$(cat $(POWER_DIR)/$*.window) (begin ps, end ps, cycles)"
+
+power-activity: $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd flow/power.tcl
+	$(LAYOUT_ENV) TYP_LIBS="$(POWER_TYP_LIBS)" ODB=$(abspath $(POWER_ODB)) SDC=$(POWER_SDC) \
+	  SPEF="$(POWER_SPEF)" VCD=$(CURDIR)/$< WINDOW="$$(cat $(POWER_DIR)/$*.window)" RUN=$* \
+	  ACCESS=$(CURDIR)/$(POWER_DIR)/$*.access \
+	  REPORT=$(CURDIR)/$@ $(POWER_LAYOUT) flow/power.tcl > $(POWER_DIR)/$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(POWER_DIR)/$*.log; exit 1; }
+
+POWER_REPORTS = $(POWER_RUNS:%=$(POWER_DIR)/%.rpt)
+
+check-power: $(POWER_REPORTS)
+	python3 scripts/check_power.py $(POWER_REPORTS)
+
+# Three spoilt inputs must fail: the workload's report standing in for the
+# idle run, a half-width report without its macro row, and a half-width report
+# carrying the workload's macro clock counts
+check-power-bad: $(POWER_REPORTS)
+	@mkdir -p $(POWER_DIR)/bad
+	sed 's/^run .*/run         idle/' $(POWER_DIR)/workload.rpt > $(POWER_DIR)/bad/idle.rpt
+	@if python3 scripts/check_power.py $(POWER_DIR)/workload.rpt $(POWER_DIR)/bad/idle.rpt \
+	  $(POWER_DIR)/half.rpt > $(POWER_DIR)/bad/swapped.txt; then \
+	  echo "check-power-bad: workload activity passed as idle"; exit 1; \
+	fi
+	@grep "^idle ratio.*FAIL" $(POWER_DIR)/bad/swapped.txt
+	sed '/^Macro /d' $(POWER_DIR)/half.rpt > $(POWER_DIR)/bad/half.rpt
+	@if python3 scripts/check_power.py $(POWER_DIR)/workload.rpt $(POWER_DIR)/idle.rpt \
+	  $(POWER_DIR)/bad/half.rpt > $(POWER_DIR)/bad/no_macro.txt; then \
+	  echo "check-power-bad: a report without its macro row passed"; exit 1; \
+	fi
+	@grep "no Macro row" $(POWER_DIR)/bad/no_macro.txt
+	awk -v counts=$(POWER_DIR)/workload.access \
+	  'BEGIN { keep = 1 } /^section / { keep = 1 } /^section macro_access/ { print; while ((getline line < counts) > 0) print line; keep = 0; next } keep' \
+	  $(POWER_DIR)/half.rpt > $(POWER_DIR)/bad/half_access.rpt
+	@if python3 scripts/check_power.py $(POWER_DIR)/workload.rpt $(POWER_DIR)/idle.rpt \
+	  $(POWER_DIR)/bad/half_access.rpt > $(POWER_DIR)/bad/busy_macros.txt; then \
+	  echo "check-power-bad: half-width power with every macro busy passed"; exit 1; \
+	fi
+	@grep "^half ratio.*FAIL.*clock edges" $(POWER_DIR)/bad/busy_macros.txt
+	@echo "check-power-bad: the three spoilt reports failed, as they must"
+
+.PHONY: power-activity check-power check-power-bad POWER_FORCE
+.SECONDARY: $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
