@@ -1,0 +1,13 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow_edges,drc,area_um2
+synthesis,synthesis,0.06,,,,,1476246
+route-first,detail-place,0.806,0.000,-0.165,,,1649341
+route-first,cts,0.978,0.000,0.095,,,1679763
+route-first,global-route,0.795,0.000,0.083,2,,1682240
+route-first-m3,global-route,,,,1,,1682781
+route-first,final,0.964,0.000,0.076,,0,1682305
+route-first,signoff-timing,0.810,0.000,0.066,,,
+signoff-first,signoff,0.810,0.000,0.066,,32,1682305
+route-rows,detail-place,0.812,0.000,-0.173,,,1648672
+route-rows,cts,0.924,0.000,0.099,,,1684047
+route-rows,global-route,0.903,0.000,0.074,2,,1686257
+route-rows,final,0.946,0.000,0.056,,0,1686322
