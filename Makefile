@@ -24,14 +24,16 @@ CHECKS     := $(FLOW_BUILD)/checks
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
+include tools/power.mk
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
              FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)"
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final \
-        gds timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-bad ci-flow early ci \
-        picture clean-flow FORCE
+        gds timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad ci-flow early ci \
+        signoff picture clean-flow FORCE
 
 all: final
 
@@ -174,8 +176,11 @@ FLOORPLAN_CHECK = python3 flow/check_floorplan.py \
 check-floorplan-placed: $(DEFS)/3_5_place_dp.def
 	$(FLOORPLAN_CHECK) --legal $<
 
+check-floorplan-final: $(DEFS)/6_final.def
+	$(FLOORPLAN_CHECK) $<
+
 # A placed design with one golden macro turned and the golden stream ports
-# moved west must fail on both
+# moved west must fail on both, and the good one on a 60% target
 check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	@mkdir -p $(CHECKS)
 	python3 flow/spoil_floorplan.py $< $(CHECKS)/floorplan_bad.def
@@ -184,7 +189,11 @@ check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	fi
 	@grep "is turned" $(CHECKS)/floorplan_bad.txt
 	@grep -m 1 "not the top" $(CHECKS)/floorplan_bad.txt
-	@echo "check-floorplan-bad: the spoilt floorplan failed, as it must"
+	@if $(subst --utilization $(UTILIZATION),--utilization 60,$(FLOORPLAN_CHECK)) $< > $(CHECKS)/utilization_bad.txt; then \
+	  echo "check-floorplan-bad: a 60% target passed"; exit 1; \
+	fi
+	@grep "utilization" $(CHECKS)/utilization_bad.txt
+	@echo "check-floorplan-bad: the spoilt floorplan and the wrong target failed, as they must"
 
 # Through global placement: constraints, macros and supplies. A check that
 # stops leaves its report missing, which fails the verdict
@@ -204,17 +213,38 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off on the layout rebuilt to GDS. OWN_CHECKS lists the
+# project's own check targets, which run before the command
+OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
+
+signoff: final $(OWN_CHECKS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
-picture: doc/figures/placement.png
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+picture: doc/figures/placement.png doc/figures/layout.png
+
+# $(call picture,DEF,IMAGE,LAYERS)
+define picture
+	@mkdir -p $(dir $(2)) $(CHECKS)
+	QT_QPA_PLATFORM=offscreen DEF=$(CURDIR)/$(1) IMAGE=$(CURDIR)/$(2) LAYERS="$(3)" LEFS="$(PICTURE_LEFS)" \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS)/$(notdir $(2)).log 2>&1
+	magick $(2) -colors 16 $(2)
+endef
 
 doc/figures/placement.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
-	@mkdir -p $(dir $@) $(CHECKS)
-	QT_QPA_PLATFORM=offscreen DEF=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ \
-	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS)/picture.log 2>&1
-	magick $@ -colors 16 $@
+	$(call picture,$<,$@,)
+
+# Metal5 is left out, because its grid straps would cover the signal wires
+doc/figures/layout.png: $(DEFS)/6_final.def flow/picture.tcl
+	$(call picture,$<,$@,Metal2 Metal3 Metal4)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

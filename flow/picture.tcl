@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Picture of a placed stage
+# picture.tcl  Picture of a placed or routed stage
 # ============================================================================
 
 foreach lef $env(LEFS) {
@@ -7,8 +7,11 @@ foreach lef $env(LEFS) {
 }
 read_def $env(DEF)
 
-# Cells and macros only: the grid would hide the cells
-save_image -width 640 \
-  -display_option {Layers/* false} \
-  -display_option {Misc/Instances/Pins false} \
-  $env(IMAGE)
+# Cells and macros, with only the layers that LAYERS names. The grid's
+# TopMetal1 straps would hide the cells, so they are left out
+set display [list -display_option {Layers/* false} -display_option {Misc/Instances/Pins false}]
+foreach layer $env(LAYERS) {
+  lappend display -display_option [list Layers/$layer true]
+}
+
+save_image -width 640 {*}$display $env(IMAGE)
