@@ -650,9 +650,19 @@ The core is a rectangle, 1.5 times as wide as it is tall, at 56% utilization.
 The macros take 706,400 um2 (12 x 416.64 x 118.78 plus 4 x 236.80 x 118.78).
 The 35,500 cells of the unit estimates take about 810,000 um2 at a mean of
 about 23 um2 a cell. The core area is then 1,516,400 / 0.56 = 2,708,000 um2,
-and a height h with width 1.5h gives h = 1,344 um. The planned core is 2,020 x
-1,345 um (55.8%). The outline is fixed at RTL freeze from the measured cell
-area.
+and a height h with width 1.5h gives h = 1,344 um. The planned core was 2,020 x
+1,345 um (55.8%).
+
+The outline is fixed at RTL freeze from the measured area. The first routed
+layout (run ``route-first``, on RTL that differs from the frozen RTL only in
+the BIST fail mask of section 13.2) holds 975,935 um2
+of standard cells, fillers excluded, and 706,370 um2 of macros, 1,682,305 um2 in
+all. At 56% this needs a core of 3,004,117 um2, and width 1.5h then gives h =
+1,415.2 um. The height is rounded up to 375 rows of 3.78 um (1,417.50 um) and
+the width to a whole number of 0.48 um sites (2,126.40 um). The die adds 9.60 um
+on the east and west sides and 11.34 um on the north and south, so it measures
+2,145.60 x 1,440.18 um (3,090,050 um2). The flow takes the measured area as its
+one outline setting (``PLACED_AREA``) and derives the rows from it.
 
 11.2 Placement
 --------------
@@ -825,3 +835,20 @@ tested. The first synthesis counts cells at 5, and ``SEARCH`` stays at 5 unless
 that count exceeds 46,500 (1.5 times the 31,000-cell estimate). The planned
 size is then corrected to the measured count, and the design is neither padded
 nor cut.
+
+The synthesis of the full design counts 44,913 cells, 8,733 of them registers,
+with an area of 1,476,246 um2 including the macros (run record "Synthesis of
+the Full Design"). That is below 46,500, so ``SEARCH`` is 5, and the planned
+size of the block is 44,913 cells and 16 macros in place of the 31,000-cell
+estimate and the 35,500 cells of the unit estimates.
+
+
+15 RTL Freeze
+=============
+
+The RTL is frozen at commit ffb9958. The last change before the freeze came
+from the crossing check of sign-off, which found the BIST fail bits masked by
+the raw done flag of ``clk`` ahead of the TAP's capture register. After the
+freeze an RTL change needs a reason from a report, a review or a failing test,
+and gets a run record. The outline of section 11.1 was derived on the frozen
+RTL's size and is fixed with it.

@@ -44,11 +44,12 @@ export GDC_SDC = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 # The outline is a rectangle 1.5 times as wide as it is high, at 56%
-# utilization. PLACED_AREA is the one figure to set: cells and macros after
-# detailed placement, scan flops and repair buffers included, in um2. The
-# height in rows follows from it, rounded up
+# utilization. PLACED_AREA is the one figure to set: cells and macros of the
+# routed layout, fillers excluded, in um2. The height in rows follows from it,
+# rounded up. The figure is that of the first whole sign-off run (cell area
+# 975,935 plus macro area 706,370) and is fixed with the RTL
 UTILIZATION = 56
-PLACED_AREA = 1653000
+PLACED_AREA = 1682305
 ROW_HEIGHT  = 3.78
 SITE_WIDTH  = 0.48
 ASPECT      = 1.5
