@@ -711,7 +711,10 @@ strip below it.
 
 Between the banks the north row is 2,020 - 2 x 416.64 = 1,186.7 um wide. The
 four line memories take 947.2 um and the centre gap 100 um, which leaves about
-140 um for the four other gaps. The line memories' pinless sides need no halo.
+140 um for the four other gaps. The line memories' pinless sides need no
+placement halo, but their N-well reaches the side edges. Rows therefore end
+2.5 um from a macro's side, so that a cell's N-well, which reaches 0.24 um past
+the cell, stays 1.8 um from the macro's N-well (rule NW.b1).
 
 11.4 Pins
 ---------

@@ -74,9 +74,45 @@ The fix is in the row script, where the rows keep 2.5 um from a macro's side
 line memories, on the site grid, which leaves 2.72 um between the N-wells. The
 layout was then rebuilt from the floorplan on (run ``route-rows``).
 
-4 Not Checked Here
+4 After the Fix
+===============
+
+The rebuilt layout (run ``route-rows``, same outline) was checked with the
+groups timing, layout, decks and the check equiv
+(``--only timing,layout,decks,equiv``). All 18 checks passed, DRC with the
+extra rules among them, and the verdict was ``SIGNOFF PARTIAL``. The DRC
+lines were::
+
+    PASS  drc          3 of 3 items passed, 3998 s
+    figures: ... setup_slack_ns=0.64022 hold_slack_ns=0.060972 ...
+
+The figures before and after the fix are compared in the following table.
+
+==============================  ===============  ===============
+Figure                          signoff-first    route-rows
+==============================  ===============  ===============
+DRC markers                     32 (``NW.b1``)   0
+Router violations, antennas     0, 0             0, 0
+Setup slack, func, slow         +0.810 ns        +0.640 ns
+Setup slack, mbist, slow        +0.810 ns        +0.760 ns
+Hold slack, func, fast          +0.066 ns        +0.061 ns
+Clock skew, port register skew  189 ps, 72 ps    210 ps, 101 ps
+Utilization                     56.7%            56.9%
+Cell area, macros excluded      975,935 um2      979,952 um2
+Wire length                     3,357,964 um     3,361,674 um
+Power, workload, typical        66.0 mW          66.8 mW
+Static drop, VDD                0.42%            0.48%
+==============================  ===============  ===============
+
+The rows change moved every cell, so the slack moved with the new placement
+and tree. The worst setup path of ``func`` still meets by 0.64 ns.
+
+5 Not Checked Here
 ==================
 
 The failures of crossings, rtl and gatesim come from the design
 description, the bench and the list of crossings, and were not taken up in
-the layout. No figures were recorded, so the check ``record`` stays open.
+the layout. No figures were recorded, so the check ``record`` stays open. The
+run ``route-rows`` left out the function checks, crossings, rtl and structure,
+because the RTL and the synthesized netlist were unchanged and equiv proved
+the new final netlist.

@@ -11,3 +11,5 @@ route-rows,detail-place,0.812,0.000,-0.173,,,1648672
 route-rows,cts,0.924,0.000,0.099,,,1684047
 route-rows,global-route,0.903,0.000,0.074,2,,1686257
 route-rows,final,0.946,0.000,0.056,,0,1686322
+route-rows,signoff-partial,0.640,0.000,0.061,,0,1686322
+grt-reroute,global-route,,,,11,,
