@@ -13,3 +13,9 @@ route-rows,global-route,0.903,0.000,0.074,2,,1686257
 route-rows,final,0.946,0.000,0.056,,0,1686322
 route-rows,signoff-partial,0.640,0.000,0.061,,0,1686322
 grt-reroute,global-route,,,,11,,
+grt-metal2,global-route,,,,4,,
+route-outline,detail-place,0.724,0.000,-0.238,,,1649766
+route-outline,cts,1.005,0.000,0.082,,,1683887
+route-outline,global-route,0.864,0.000,0.030,14,,1691192
+route-outline,final,0.771,0.000,0.047,,0,1691252
+signoff-outline,signoff,0.622,0.000,0.051,,12,1691252

@@ -1,0 +1,52 @@
+.. ============================================================================
+.. README.rst  Table of runs and the run records
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Table
+=======
+
+``table.csv`` holds one row for each stage of each run that was judged. The
+columns are given in the following table. Timing is functional timing at both
+corners from the ``timing-*`` targets, or the sign-off figure where the stage
+is ``signoff``.
+
+==================  ============================================================
+Column              Content
+==================  ============================================================
+``run``             run name, as used in the records
+``stage``           last stage reached
+``wns_ns``          worst setup slack at the slow corner
+``tns_ns``          total negative setup slack
+``hold_ns``         worst hold slack at the fast corner (ideal clocks before
+                    the tree)
+``overflow_edges``  gcell edges over the global router's reserved capacity
+``drc``             router or sign-off DRC violations
+``area_um2``        cell and macro area as the flow reports it, fillers
+                    excluded
+==================  ============================================================
+
+``signoff.csv`` is written by the sign-off command (``--record``) and holds the
+figures of the last whole run.
+
+2 Records
+=========
+
+The records below cover each run that decided something, in the order of the
+runs.
+
+=====================  =========================================================
+Record                 Decision
+=====================  =========================================================
+``synthesis.rst``      cell count of the full design, ``SEARCH`` stays at 5
+``netlist_read.rst``   golden half select built by a multiplexer
+``route_first.rst``    first clock tree, route and GDS, Metal3 reserve kept
+``signoff_first.rst``  first whole sign-off, rows kept 2.5 um from macro sides
+``crossings.rst``      crossing list, BIST fail mask dropped
+``grt_reroute.rst``    full reroute after repair not taken into the flow
+``grt_metal2.rst``     smaller Metal2 reserve not taken into the flow
+``signoff_final.rst``  whole sign-off on the frozen RTL and outline
+=====================  =========================================================
