@@ -266,7 +266,7 @@ signoff: final $(OWN_CHECKS)
 
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
-picture: doc/figures/placement.png doc/figures/layout.png
+picture: doc/figures/placement.png doc/figures/layout.png doc/figures/density.png
 
 # $(call picture,DEF,IMAGE,LAYERS)
 define picture
@@ -278,6 +278,12 @@ endef
 
 doc/figures/placement.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
 	$(call picture,$<,$@,)
+
+# Standard-cell density of the placed design in bins of 20 um
+doc/figures/density.png: $(DEFS)/3_5_place_dp.def flow/density_map.py flow/check_floorplan.py
+	@mkdir -p $(dir $@) $(CHECKS)
+	python3 flow/density_map.py $< $(CHECKS)/density.pgm --lef $(PICTURE_LEFS) | tee $(CHECKS)/density.txt
+	magick $(CHECKS)/density.pgm -scale 600% -resize 640x -colors 16 $@
 
 # Metal5 is left out, because its grid straps would cover the signal wires
 doc/figures/layout.png: $(DEFS)/6_final.def flow/picture.tcl
