@@ -10,13 +10,16 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# The BIST enable is constant under the case analysis of every mode, so no
-# repair looks at its net, and its slew at the far golden macros broke the
-# limit. Its case analysis is lifted for one design repair, then set again
+# The BIST enable is constant under the case analysis of every mode, so the
+# estimate gives its net no wire and no repair sees its slew at the far
+# golden macros. Its case analysis is lifted for a new estimate and one
+# design repair, then set again
 set bist_enable [get_pins {u_mbist.bist_en_q$*/Q}]
 unset_case_analysis $bist_enable
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $bist_enable
+estimate_parasitics -placement
 
 detailed_placement
 check_placement -verbose
