@@ -80,8 +80,9 @@ Specification.
      - serious
      - Keep-outs of 5 um on pin edges only, pinless backs 5 um apart, 80 um
        channels, and a core of about 2,020 x 1,345 um (section 11).
-     - Floorplan check in CI, and the density map in the floorplan run record
-       in ``runs/``
+     - Floorplan check in CI (macro orientation, keep-outs, pin sides,
+       utilization, chains, routing layers), and the placement density map
+       (``doc/figures/density.png``) in the record of the final sign-off run
    * - 6
      - The kit has no full-adder cell, so registration alone takes about
        11,900 cells before the search, and the block lands near 35,500

@@ -19,3 +19,7 @@ route-outline,cts,1.005,0.000,0.082,,,1683887
 route-outline,global-route,0.864,0.000,0.030,14,,1691192
 route-outline,final,0.771,0.000,0.047,,0,1691252
 signoff-outline,signoff,0.622,0.000,0.051,,12,1691252
+route-final,detail-place,0.715,0.000,-0.230,,,1649626
+route-final,cts,0.810,0.000,0.100,,,1682997
+route-final,global-route,0.708,0.000,0.033,43,,1687785
+route-final,final,0.715,0.000,0.015,,0,1687845
