@@ -38,15 +38,18 @@ figures of the last whole run.
 The records below cover each run that decided something, in the order of the
 runs.
 
-=====================  =========================================================
-Record                 Decision
-=====================  =========================================================
-``synthesis.rst``      cell count of the full design, ``SEARCH`` stays at 5
-``netlist_read.rst``   golden half select built by a multiplexer
-``route_first.rst``    first clock tree, route and GDS, Metal3 reserve kept
-``signoff_first.rst``  first whole sign-off, rows kept 2.5 um from macro sides
-``crossings.rst``      crossing list, BIST fail mask dropped
-``grt_reroute.rst``    full reroute after repair not taken into the flow
-``grt_metal2.rst``     smaller Metal2 reserve not taken into the flow
-``signoff_final.rst``  whole sign-off on the frozen RTL and outline
-=====================  =========================================================
+=======================  =======================================================
+Record                   Decision
+=======================  =======================================================
+``synthesis.rst``        cell count of the full design, ``SEARCH`` stays at 5
+``netlist_read.rst``     golden half select built by a multiplexer
+``route_first.rst``      first clock tree, route and GDS, Metal3 reserve kept
+``signoff_first.rst``    first whole sign-off, rows kept 2.5 um from macro sides
+``crossings.rst``        crossing list, BIST fail mask dropped
+``grt_reroute.rst``      full reroute after repair not taken into the flow
+``grt_metal2.rst``       smaller Metal2 reserve not taken into the flow
+``signoff_outline.rst``  whole sign-off on the frozen outline, rows kept 2.5 um
+                         from macro tops and bottoms
+``signoff_final.rst``    BIST enable net repaired, whole sign-off open on
+                         mutants only
+=======================  =======================================================

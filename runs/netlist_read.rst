@@ -41,12 +41,12 @@ layout do not show the fault.
 Commit 3803be9 builds the mask whole for either half with a multiplexer
 (``macro_mask``), so no part-select with a computed base is left.
 
-==========================================  ===========  ===========
-Figure                                      b3ae519      3803be9
-==========================================  ===========  ===========
-Baseline runs passing in the mutation check 2 of 12      12 of 12
-Bench runs passing on the RTL               12 of 12     12 of 12
-==========================================  ===========  ===========
+============================================  ===========  ===========
+Figure                                        b3ae519      3803be9
+============================================  ===========  ===========
+Baseline runs passing in the mutation check   2 of 12      12 of 12
+Bench runs passing on the RTL                 12 of 12     12 of 12
+============================================  ===========  ===========
 
 The figures of b3ae519 come from ``signoff run --only mutants`` on that commit,
 and those of 3803be9 from the run on commit 70a508a, which has the same RTL.

@@ -23,3 +23,4 @@ route-final,detail-place,0.715,0.000,-0.230,,,1649626
 route-final,cts,0.810,0.000,0.100,,,1682997
 route-final,global-route,0.708,0.000,0.033,43,,1687785
 route-final,final,0.715,0.000,0.015,,0,1687845
+signoff-final,signoff,0.638,0.000,0.011,,0,1687845
