@@ -105,8 +105,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
-# The SRAM inputs need about 0.3 to 0.6 ns of hold at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# The SRAM inputs need about 0.3 to 0.6 ns of hold at the fast corner, and
+# the routed layout reads up to 0.09 ns less hold there than the global route
+export HOLD_SLACK_MARGIN = 0.15
 
 # ----------------------------------------------------------------------------
 # Routing

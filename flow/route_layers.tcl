@@ -4,10 +4,13 @@
 
 # Metal2 carries most pin access and Metal3 most short hops, so the global
 # router leaves them room for the detailed router. Set here and not at the
-# floorplan, because the placer would read the reduced capacity as crowding
+# floorplan, because the placer would read the reduced capacity as crowding.
+# Larger reserves left gcell edges over capacity at the mouth of the middle
+# golden channel of bank A and between the line memories, where the wires
+# have no other way out, while a quarter of the die's tracks is used
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
