@@ -47,7 +47,9 @@ Specification.
        rows together and run independently within a row, and the worst code
        needs a gapless stream.
      - ``+test=worst``, ``+test=uneven`` and ``+test=stalls``, each checking
-       its row rate
+       its row rate, and ``+test=ring`` and ``+test=bist``, which send
+       stripes 2 and 3 of their last swath 100 to 130 beats late and check
+       every record against the model
    * - 3
      - Refinement ends about 12 cycles after a band's last beat, so the
        first 16 beats of the next band are compared at the old offset. A move

@@ -129,6 +129,7 @@ module gdc_tb;
 
   logic [51:0] meta         [META_LINES];
   logic [67:0] gold_beats   [MAX_GOLD_BEATS];
+  int          gold_order   [MAX_GOLD_BEATS];
   logic [33:0] live_beats   [MAX_LIVE_BEATS];
   logic [64:0] records      [MAX_RECORDS];
   logic [9:0]  band_offsets [MAX_BANDS];
@@ -210,6 +211,11 @@ module gdc_tb;
   int          queue_held     = 0;
   int          queue_peak     = 0;
   int          queue_full     = 0;
+
+  int          stripe_lag [4] = '{default: 0};
+  bit          stripes_lagged = 1'b0;
+  int          lagged_waits   = 0;
+  int          lagged_from    = 0;
 
   int          ring_ticket   = 0;
   int          ring_serving  = 0;
@@ -323,6 +329,9 @@ module gdc_tb;
     end
 
     $readmemh({folder, "gold.hex"}, gold_beats, 0, gold_count - 1);
+    for (int i = 0; i < gold_count; i++) begin
+      gold_order[i] = i;
+    end
     $readmemh({folder, "live.hex"}, live_beats, 0, live_count - 1);
     if (record_count > 0) begin
       $readmemh({folder, "records.hex"}, records, 0, record_count - 1);
@@ -424,6 +433,27 @@ module gdc_tb;
              case_name, swath_count, gold_count, live_count, record_count);
   endtask
 
+  // Each stripe of a swath goes out lag[s] beats later than the interface order puts it. Beats
+  // of one stripe keep their order, and ties go to the lower stripe. The looser order only costs
+  // rate, but a lag near a whole stripe row stalls the stream, because lanes 0 and 1 may run at
+  // most one row ahead while their full FIFOs hold gold_tready low.
+  task automatic lag_stripes(input int swath, input int lag [4]);
+    int waiting [4][$];
+    int pick;
+    for (int i = swath_gold_start[swath]; i < swath_gold_start[swath + 1]; i++) begin
+      waiting[int'(gold_beats[i][65:64])].push_back(i);
+    end
+    for (int next = swath_gold_start[swath]; next < swath_gold_start[swath + 1]; next++) begin
+      pick = -1;
+      for (int s = 0; s < 4; s++) begin
+        if (waiting[s].size() > 0 && (pick < 0 || waiting[s][0] + lag[s] < waiting[pick][0] + lag[pick])) begin
+          pick = s;
+        end
+      end
+      gold_order[next] = waiting[pick].pop_front();
+    end
+  endtask
+
   // ==========================================================================
   // Golden and live sources
   // ==========================================================================
@@ -437,7 +467,7 @@ module gdc_tb;
       end else if (random_gaps && $urandom_range(3) == 0) begin
         gold_gap = $urandom_range(7);
       end else if (gold_run && gold_index < gold_limit && gold_index < gold_count) begin
-        {gold_tuser, gold_tlast, gold_tdest, gold_tdata} = gold_beats[gold_index];
+        {gold_tuser, gold_tlast, gold_tdest, gold_tdata} = gold_beats[gold_order[gold_index]];
         gold_tvalid = 1'b1;
       end
     end
@@ -634,6 +664,10 @@ module gdc_tb;
     live_fired = live_tvalid && live_tready;
     if (live_tvalid && !live_tready && live_index >= steady_begin && live_index < steady_end) begin
       live_waits = live_waits + 1;
+    end
+    if (stripes_lagged && live_tvalid && !live_tready && live_index >= lagged_from &&
+        (live_index - lagged_from) % swath_row_beats[swath_count - 1] + swath_first_beat[swath_count - 1] >= 256) begin
+      lagged_waits = lagged_waits + 1;
     end
 
     // Output queue model. A record enters the queue RECORD_EDGES edges after its beat and leaves
@@ -1407,6 +1441,36 @@ module gdc_tb;
   endtask
 
   // ==========================================================================
+  // Best sum of a band close held in a live pause
+  // ==========================================================================
+
+  // The live source stops right after the beat that closes band 0, so the window bus goes idle
+  // while the search is still to run. The search must finish on its own, and the status
+  // captured in the pause must already show the sum of that close. Swath 0 must hold exactly one
+  // close, which makes its final best sum the one expected.
+  task automatic close_in_pause();
+    logic [51:0] status;
+    int close_beat;
+
+    if (swath_height[0] < 32 || swath_height[0] >= 64) begin
+      report_error($sformatf("swath 0 of %0d rows does not close exactly one band", swath_height[0]));
+      return;
+    end
+    close_beat = swath_live_start[0] + 31 * swath_row_beats[0] + swath_row_beats[0] - 17;
+    live_limit = close_beat + 1;
+    wait (live_index > close_beat);
+    phase = "live pause after the band close";
+    repeat (PAUSE_CYCLES) @(posedge clk);
+    ring_read(status);
+    if (status[33:10] !== swath_best[0]) begin
+      report_error($sformatf("best sum %0d in the pause after the band close, expected %0d",
+                             status[33:10], swath_best[0]));
+    end
+    live_limit = live_count;
+    phase = "traffic";
+  endtask
+
+  // ==========================================================================
   // Memory test
   // ==========================================================================
 
@@ -1500,6 +1564,22 @@ module gdc_tb;
       finish_run();
     end
 
+    // Lanes 2 and 3 held back in the last swath. The live side then catches them in half B, so
+    // their pending writes pile up under its reads and drain once it moves on to half A.
+    void'($value$plusargs("stripe2_lag=%d", stripe_lag[2]));
+    void'($value$plusargs("stripe3_lag=%d", stripe_lag[3]));
+    if (stripe_lag[2] > 0 || stripe_lag[3] > 0) begin
+      if (swath_row_beats[swath_count - 1] != 512) begin
+        report_error("the stripe lag needs a full-width last swath");
+        finish_run();
+      end
+      lag_stripes(swath_count - 1, stripe_lag);
+      stripes_lagged = 1'b1;
+      lagged_from = swath_live_start[swath_count - 1] + swath_row_beats[swath_count - 1];
+      $display("golden stripes 2 and 3 of swath %0d sent %0d and %0d beats late", swath_count - 1,
+               stripe_lag[2], stripe_lag[3]);
+    end
+
     // Watchdog bound from the rows to be compared
     begin
       longint rows;
@@ -1550,6 +1630,9 @@ module gdc_tb;
 
       "half", "worst", "uneven": begin
         start_traffic(1'b1);
+        if (test_name == "half") begin
+          close_in_pause();
+        end
         wait_records();
         final_status();
         check_row_rate(1'b0, swath_row_beats[0] == 512);
@@ -1632,6 +1715,12 @@ module gdc_tb;
       end
     endcase
 
+    if (stripes_lagged) begin
+      $display("live beats of half B waited %0d cycles behind the lagged stripes", lagged_waits);
+      if (lagged_waits == 0) begin
+        report_error("the stripe lag held no live beat in half B, so lanes 2 and 3 never fell behind");
+      end
+    end
     if (test_name != "idle" && record_index != record_count) begin
       report_error($sformatf("%0d of %0d records received", record_index, record_count));
     end
