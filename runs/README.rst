@@ -52,4 +52,7 @@ Record                   Decision
                          from macro tops and bottoms
 ``signoff_final.rst``    BIST enable net repaired, whole sign-off open on
                          mutants only
+``route_reserve.rst``    lower global routing reserves and a hold margin of
+                         0.15 ns, global route with no overflow, whole
+                         sign-off open on mutants only
 =======================  =======================================================

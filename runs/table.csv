@@ -24,3 +24,9 @@ route-final,cts,0.810,0.000,0.100,,,1682997
 route-final,global-route,0.708,0.000,0.033,43,,1687785
 route-final,final,0.715,0.000,0.015,,0,1687845
 signoff-final,signoff,0.638,0.000,0.011,,0,1687845
+grt-reserve,global-route,,,,0,,
+route-reserve,detail-place,0.715,0.000,-0.230,,,1649626
+route-reserve,cts,0.810,0.000,0.109,,,1682997
+route-reserve,global-route,0.874,0.000,0.088,0,,1701886
+route-reserve,final,0.877,0.000,0.054,,0,1701952
+signoff-reserve,signoff,0.743,0.000,0.044,,0,1701952
