@@ -33,9 +33,12 @@ Specification.
      - A pending-write queue of 8 entries for each half, with read
        forwarding, drained while the half is not read (section 4.2).
      - ``+test=workload`` (row cycles at most 512, no live beat waiting for
-       the golden side in steady state), ``+test=worst``, and an assertion in
-       the golden buffer's RTL, active in every testbench run, that no macro
-       sees a read and a write in one cycle
+       the golden side in steady state), ``+test=worst``, ``+test=reset_tap``,
+       whose second swath offers live beats in phase with the lanes so that
+       a queued word waits a whole lane row and its lane must wait at that
+       column (section 4.2), and an assertion in the golden buffer's RTL,
+       active in every testbench run, that no macro sees a read and a write
+       in one cycle
    * - 2
      - A source may send stripe 0's whole row before stripe 1's. Lane 0's
        FIFO fills, ``gold_tready`` follows lane 0 alone, and a row takes

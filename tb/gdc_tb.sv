@@ -189,6 +189,7 @@ module gdc_tb;
   int          ready_gap    = 0;
   bit          random_gaps  = 1'b0;
   bit          random_ready = 1'b0;
+  logic [3:0]  live_phases  = 4'b1111;
 
   longint      accept_cycle [MAX_LIVE_BEATS];
   int          steady_begin = 0;
@@ -481,7 +482,8 @@ module gdc_tb;
         live_gap = live_gap - 1;
       end else if (random_gaps && $urandom_range(3) == 0) begin
         live_gap = $urandom_range(7);
-      end else if (live_run && live_index < live_limit && live_index < live_count) begin
+      end else if (live_run && live_index < live_limit && live_index < live_count &&
+                   live_phases[int'((cycle + 1) & 3)]) begin
         {live_tuser, live_tlast, live_tdata} = live_beats[live_index];
         live_tvalid = 1'b1;
       end
@@ -1362,6 +1364,44 @@ module gdc_tb;
   endtask
 
   // ==========================================================================
+  // Column check of the pending-write queue
+  // ==========================================================================
+
+  // Swath 1 has lanes 2 and 3 only, and in this run they hand half B a word every four cycles in
+  // phases 2 and 3 of the cycle count. Live beats offered only in phases 0 and 1 then keep half B
+  // busy in every cycle, so no queued word drains, and a gap in row 3 keeps the live side behind
+  // the lanes. A beat sent in phase 3 in live row 4 queues the last word of golden row 6, and lane
+  // 3 must then wait at that column of row 7 until the word drains. Another in live row 6 queues
+  // the last word of row 8 just before live row 6 reads that column of row 6, so a word of row 6
+  // still queued would be mixed into the read. The phases and beats follow the lane timing of
+  // this run, so a design change that moves the lanes leaves the sequence without effect, and no
+  // port would show it.
+  task automatic queue_column_hold();
+    int first;
+    int beats;
+
+    first = swath_live_start[1];
+    beats = swath_row_beats[1];
+    wait (live_index >= first + 2 * beats);
+    live_phases = 4'b0011;
+    wait (live_index >= first + 3 * beats + 40);
+    live_gap = 16;
+
+    wait (live_index >= first + 4 * beats + 115);
+    live_phases = 4'b1000;
+    wait (live_index > first + 4 * beats + 115);
+    live_phases = 4'b0011;
+
+    wait (live_index >= first + 6 * beats + 118);
+    live_phases = 4'b1000;
+    wait (live_index > first + 6 * beats + 118);
+    live_phases = 4'b0011;
+
+    wait (live_index >= first + 7 * beats);
+    live_phases = 4'b1111;
+  endtask
+
+  // ==========================================================================
   // Ring run: status between swaths and a corrected update
   // ==========================================================================
 
@@ -1689,6 +1729,9 @@ module gdc_tb;
 
       "reset_tap": begin
         start_traffic(1'b1);
+        fork
+          queue_column_hold();
+        join_none
         reset_tap_mid_access();
         wait_records();
         final_status();
