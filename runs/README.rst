@@ -55,4 +55,6 @@ Record                   Decision
 ``route_reserve.rst``    lower global routing reserves and a hold margin of
                          0.15 ns, global route with no overflow, whole
                          sign-off open on mutants only
+``queue_column.rst``     testbench sequence that reaches the queue's column
+                         wait, whole sign-off passes
 =======================  =======================================================

@@ -30,3 +30,4 @@ route-reserve,cts,0.810,0.000,0.109,,,1682997
 route-reserve,global-route,0.874,0.000,0.088,0,,1701886
 route-reserve,final,0.877,0.000,0.054,,0,1701952
 signoff-reserve,signoff,0.743,0.000,0.044,,0,1701952
+signoff-pass,signoff,0.743,0.000,0.044,,0,1701952
