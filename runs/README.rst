@@ -56,5 +56,5 @@ Record                   Decision
                          0.15 ns, global route with no overflow, whole
                          sign-off open on mutants only
 ``queue_column.rst``     testbench sequence that reaches the queue's column
-                         wait, whole sign-off passes
+                         wait, whole sign-off and release run pass
 =======================  =======================================================

@@ -102,7 +102,15 @@ clock gate held open, which changes no register that an output reads. None
 was proved equivalent within the check's time. The control draw has four
 survivors as well, with a bar of 14 of 20.
 
-The CI steps passed on a clean clone of commit 59e1733 (8 steps, 0 failed, 8
+The release run (``signoff run signoff/gdc.toml -j 8 --release``, run
+``signoff-release``) at commit d5a45f7, which changed only records and the
+README, ended ``SIGNOFF PASS gdc: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``. Its record check found all 17 figures within 2% of
+``runs/signoff.csv``. Its DRC took 1,474 s against 4,894 s, since at a release
+of over 10,000 cells the command leaves out the kit's extra rules, which run
+``signoff-pass`` ran and passed.
+
+The CI steps passed on clean clones of commits 59e1733 and d5a45f7 (8 steps, 0 failed, 8
 minutes).
 
 On the GDS of this layout, the kit's antenna deck was also run with no

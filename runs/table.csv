@@ -31,3 +31,4 @@ route-reserve,global-route,0.874,0.000,0.088,0,,1701886
 route-reserve,final,0.877,0.000,0.054,,0,1701952
 signoff-reserve,signoff,0.743,0.000,0.044,,0,1701952
 signoff-pass,signoff,0.743,0.000,0.044,,0,1701952
+signoff-release,signoff,0.743,0.000,0.044,,0,1701952
