@@ -90,3 +90,7 @@ max    = 512
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles: live pixel to defect record, every run
 max    = 11
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 1.5:1 rectangle at 56% utilization, die 2,145.60 x 1,440.18 um
+max    = 3090051

@@ -45,15 +45,6 @@ sources.VSS = [["TopMetal1",  366.50,   10.0], ["TopMetal1", 1075.30,   10.0], [
                ["TopMetal1",  366.50, 1430.18], ["TopMetal1", 1075.30, 1430.18], ["TopMetal1", 1784.10, 1430.18]]
 
 # ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# Die of the outline fixed at RTL freeze, 2,145.60 x 1,440.18 um
-[[goal]]
-figure = "die_area_um2"
-max    = 3090051
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
