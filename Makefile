@@ -26,6 +26,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/power.mk
+include flow/handoff.mk
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
@@ -132,43 +133,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF := build/handoff
-MODES   := func shift mbist
-
-handoff: $(HANDOFF)/gdc.gds $(HANDOFF)/gdc.spef $(foreach c,slow typ fast,$(HANDOFF)/gdc_$(c).lib) \
-         $(foreach m,$(MODES),$(HANDOFF)/gdc_$(m).sdc)
-
-$(HANDOFF)/gdc.gds: $(RESULTS)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF)/gdc.spef: $(RESULTS)/6_final.odb
-	@mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.spef $@
-
-# Timing view of a corner: $(call view,CORNER,LIBERTY FILES)
-define view
-$(HANDOFF)/gdc_$(1).lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(SDC_FILES)
-	@mkdir -p $(HANDOFF)
-	LIBS="$(2)" ODB=$(CURDIR)/$$< SDC=$(FLOW_SDC) SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CORNER=$(1) \
-	  OUT=$(CURDIR)/$(HANDOFF) $$(call layout,flow/handoff.tcl,$(HANDOFF)/gdc_$(1).log)
-endef
-
-$(eval $(call view,slow,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)))
-$(eval $(call view,typ,$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)))
-$(eval $(call view,fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)))
-
-$(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v: $(HANDOFF)/gdc_slow.lib
-
-$(HANDOFF)/gdc_%.sdc: $(RESULTS)/6_final.odb flow/handoff_sdc.tcl $(SDC_FILES)
-	@mkdir -p $(HANDOFF)
-	LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" ODB=$(CURDIR)/$< \
-	  SDC=constraints/$*.sdc MODE=$* OUT=$(CURDIR)/$(HANDOFF) $(call layout,flow/handoff_sdc.tcl,$(HANDOFF)/gdc_$*.sdc.log)
-
-# ----------------------------------------------------------------------------
 # Stage timing
 # ----------------------------------------------------------------------------
 
@@ -257,7 +221,7 @@ ci:
 # project's own check targets, which run before the command
 OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
 
-signoff: final $(OWN_CHECKS)
+signoff: final handoff $(OWN_CHECKS)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # ----------------------------------------------------------------------------
