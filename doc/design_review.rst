@@ -36,9 +36,10 @@ Specification.
        the golden side in steady state), ``+test=worst``, ``+test=reset_tap``,
        whose second swath offers live beats in phase with the lanes so that
        a queued word waits a whole lane row and its lane must wait at that
-       column (section 4.2), and an assertion in the golden buffer's RTL,
-       active in every testbench run, that no macro sees a read and a write
-       in one cycle
+       column (section 4.2), and which fails unless that wait then holds
+       ``gold_tready`` low for longer than a running lane takes over one
+       beat, and an assertion in the golden buffer's RTL, active in every
+       testbench run, that no macro sees a read and a write in one cycle
    * - 2
      - A source may send stripe 0's whole row before stripe 1's. Lane 0's
        FIFO fills, ``gold_tready`` follows lane 0 alone, and a row takes

@@ -117,3 +117,61 @@ On the GDS of this layout, the kit's antenna deck was also run with no
 credit given for diodes, which is stricter than the sign-off's reading. It
 reported no violation (27.5 minutes on one core). This is a one-off run and
 not a check of the repository.
+
+5 Port Check
+============
+
+The run now fails when the column wait is not reached, and the check reads
+only the golden port. From beat 116 of live row 5 of swath 1, the live side
+also offers beats in phase 3 for 32 beats. Phase 3 is the only cycle in which
+the queued word of golden row 6 could drain, so lane 3 stays at its column for
+the whole hold, its FIFO fills and ``gold_tready`` stays low. The testbench
+parses the golden codes of the swath by their lengths and the parameter rule,
+and at most 23 codes end in one beat. A lane that runs decodes one code a
+cycle, so it takes a new beat at least every 23 cycles. The run fails unless
+``gold_tready`` stays low with a beat offered for more than 27 cycles (23 plus
+4 for the lane's request and the port register) from the start of the hold to
+the end of its stall. The beat in phase 3 in live row 6 was removed, because
+the hold delays lane 3 and that beat no longer meets the last word of golden
+row 8.
+
+The runs of ``+test=reset_tap`` in the following table were built as the
+sign-off builds the testbench (Verilator). The committed sequence and the
+first spoilt one were repeated with the simulator and gave the same figures.
+The mutant of section 1 was applied by hand to a copy of the RTL.
+
+======================================  ==============  =====  ======
+Run                                     Stall (cycles)  Limit  Result
+======================================  ==============  =====  ======
+Sequence as committed                   42              27     pass
+No beat in phase 3 in live row 4        14              27     fail
+No gap of 16 cycles in live row 3       14              27     fail
+Column test without entry 1 of lane 3   14              27     fail
+======================================  ==============  =====  ======
+
+The run without the beat in phase 3 failed with::
+
+    ERROR at 98151.2 ns, cycle 13055 (traffic): gold_tready was low for at
+    most 14 cycles in live row 5 of swath 1, not more than the 27 a running
+    lane can take over one beat, so lane 3 never waited at the column of its
+    queued word
+
+A simulation build with internal monitors, which is not part of the
+repository, showed the column wait of lane 3 high from cycle 13,012 to 13,055
+and the golden port stalled from cycle 13,031. With the mutant, every record
+now matches the model, and the run fails on the port check alone.
+
+The hold still follows the lane timing of this run. In trial runs with a hold
+of 30 beats, starts at beats 113 to 118 held the wait, and starts at beats
+112 and 119 did not. A design change that moves the lanes fails the run
+unless the hold still meets the wait, and the sequence must then be tuned
+again. The stall shows that a lane stood still for longer than its codes
+allow, but not which lane or why.
+
+The sign-off's bench check (``signoff run signoff/gdc.toml --only bench -j 2``)
+passed on the changed testbench, and the twelve runs took 8.0 s together::
+
+    PASS  bench        17 of 17 items passed, 35 s
+    figures: bench_row_cycles=512 bench_latency_cycles=9
+
+The mutation check was not run for this change.

@@ -33,6 +33,9 @@ module gdc_tb;
   localparam int PAUSE_BEATS    = 8;
   localparam int PAUSE_CYCLES   = 100;
   localparam int PAUSE_HOLD     = 64;
+  localparam int COLUMN_BEAT    = 116;
+  localparam int COLUMN_BEATS   = 32;
+  localparam int CODE_SLACK     = 4;
 
   localparam logic [31:0] IDCODE          = 32'h16DC_0001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
@@ -1367,21 +1370,84 @@ module gdc_tb;
   // Column check of the pending-write queue
   // ==========================================================================
 
+  // Most codes that end in one golden beat of a swath, parsed by the code lengths and the
+  // parameter rule of the stream. A lane that is not held decodes one code a cycle, so it takes
+  // a new beat at least that often.
+  function automatic int most_codes(input int swath);
+    bit bits [$];
+    int ends [$];
+    int position;
+    int quotient;
+    int k;
+    int most;
+
+    most = 0;
+    for (int s = 0; s < 4; s++) begin
+      bits.delete();
+      ends.delete();
+      for (int i = swath_gold_start[swath]; i < swath_gold_start[swath + 1]; i++) begin
+        if (int'(gold_beats[i][65:64]) == s) begin
+          for (int b = 0; b < 64; b++) begin
+            bits.push_back(gold_beats[i][b]);
+          end
+          ends.push_back(0);
+          if (gold_beats[i][66]) begin
+            position = 0;
+            k = 2;
+            for (int p = 0; p < 512; p++) begin
+              quotient = 0;
+              while (quotient < 8 && position + quotient < bits.size() && bits[position + quotient]) begin
+                quotient++;
+              end
+              position = position + quotient + ((quotient == 8) ? 8 : 1 + k);
+              if ((position - 1) / 64 < ends.size()) begin
+                ends[(position - 1) / 64]++;
+              end
+              if (quotient == 0 && k > 0) begin
+                k--;
+              end else if (quotient >= 2 && k < 7) begin
+                k++;
+              end
+            end
+
+            foreach (ends[b]) begin
+              most = (ends[b] > most) ? ends[b] : most;
+            end
+            bits.delete();
+            ends.delete();
+          end
+        end
+      end
+    end
+    return most;
+  endfunction
+
   // Swath 1 has lanes 2 and 3 only, and in this run they hand half B a word every four cycles in
   // phases 2 and 3 of the cycle count. Live beats offered only in phases 0 and 1 then keep half B
   // busy in every cycle, so no queued word drains, and a gap in row 3 keeps the live side behind
   // the lanes. A beat sent in phase 3 in live row 4 queues the last word of golden row 6, and lane
-  // 3 must then wait at that column of row 7 until the word drains. Another in live row 6 queues
-  // the last word of row 8 just before live row 6 reads that column of row 6, so a word of row 6
-  // still queued would be mixed into the read. The phases and beats follow the lane timing of
-  // this run, so a design change that moves the lanes leaves the sequence without effect, and no
-  // port would show it.
+  // 3 must then wait at that column of row 7 until the word drains. From beat COLUMN_BEAT of live
+  // row 5 the live side also reads in phase 3, the only cycle in which the word could drain, so
+  // lane 3 stands still for COLUMN_BEATS beats with its FIFO full and gold_tready low.
+  //
+  // A running lane takes a new beat at least once per the codes of one beat, so the run fails
+  // unless the golden stream stands still for longer than that. The phases and beats still follow
+  // the lane timing of this run. A design change that moves the lanes fails the run unless the
+  // hold still meets the wait, and the sequence must then be tuned again. The stall shows that
+  // some lane stood still there, but not which lane or why.
   task automatic queue_column_hold();
     int first;
     int beats;
+    int limit;
+    int held;
+    int longest;
 
     first = swath_live_start[1];
     beats = swath_row_beats[1];
+
+    // Margin for the lane's beat request and the gold_tready register
+    limit = most_codes(1) + CODE_SLACK;
+
     wait (live_index >= first + 2 * beats);
     live_phases = 4'b0011;
     wait (live_index >= first + 3 * beats + 40);
@@ -1392,10 +1458,29 @@ module gdc_tb;
     wait (live_index > first + 4 * beats + 115);
     live_phases = 4'b0011;
 
-    wait (live_index >= first + 6 * beats + 118);
-    live_phases = 4'b1000;
-    wait (live_index > first + 6 * beats + 118);
+    // Column wait held
+    wait (live_index >= first + 5 * beats + COLUMN_BEAT);
+    live_phases = 4'b1011;
+    held = 0;
+    longest = 0;
+    while (live_index < first + 5 * beats + COLUMN_BEAT + COLUMN_BEATS) begin
+      @(posedge clk);
+      held = (gold_tvalid && !gold_tready) ? held + 1 : 0;
+      longest = (held > longest) ? held : longest;
+    end
     live_phases = 4'b0011;
+    while (held > 0) begin
+      @(posedge clk);
+      held = (gold_tvalid && !gold_tready) ? held + 1 : 0;
+      longest = (held > longest) ? held : longest;
+    end
+
+    $display("golden stream held %0d cycles at the column wait, at most %0d codes end in one beat",
+             longest, limit - CODE_SLACK);
+    if (longest <= limit) begin
+      report_error($sformatf("gold_tready was low for at most %0d cycles in live row 5 of swath 1, not more than the %0d a running lane can take over one beat, so lane 3 never waited at the column of its queued word",
+                             longest, limit));
+    end
 
     wait (live_index >= first + 7 * beats);
     live_phases = 4'b1111;
