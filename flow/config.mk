@@ -107,7 +107,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # The SRAM inputs need about 0.3 to 0.6 ns of hold at the fast corner, and
 # the routed layout reads up to 0.09 ns less hold there than the global route
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.10
 
 # ----------------------------------------------------------------------------
 # Routing

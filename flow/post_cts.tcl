@@ -6,6 +6,40 @@
 # stands, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(GDC_SDC)
+
+# Macro clocks ahead of their writers
+# The tree builder balances each macro's clock pin with the registers of its
+# gated branch, so a macro was clocked after the lane registers that write it
+# and its long input hold was met with buffer chains. Each macro pin is moved
+# up its branch to the highest net of the same polarity, which clocks the
+# macro earlier and also gives its read path that time
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+  set branch [$clock_pin getNet]
+  set net $branch
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    if {[string match *_inv_* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$inversions % 2 == 0} {
+      set branch $net
+    }
+  }
+  if {$branch ne [$clock_pin getNet]} {
+    puts "macro clock: [$inst getName] moved from [[$clock_pin getNet] getName] to [$branch getName]"
+    $clock_pin disconnect
+    $clock_pin connect $branch
+  }
+}
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -14,3 +14,9 @@ set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
+
+# The design repair that follows the global route keeps 10% of each
+# capacitance limit free. A buffer whose estimate passed read 303.6 fF on its
+# extracted net against a limit of 300 fF. Earlier stages keep no margin,
+# since their estimates are too rough for one to be worth its buffers
+set ::env(CAP_MARGIN) 10
