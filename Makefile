@@ -181,7 +181,8 @@ check-floorplan-final: $(DEFS)/6_final.def
 	$(FLOORPLAN_CHECK) $<
 
 # A placed design with one golden macro turned and the golden stream ports
-# moved west must fail on both, and the good one on a 60% target
+# moved west must fail on both, and the good one on a 60% target (too far
+# under it) and on a 54% target (over it)
 check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	@mkdir -p $(CHECKS)
 	python3 flow/spoil_floorplan.py $< $(CHECKS)/floorplan_bad.def
@@ -193,7 +194,11 @@ check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	@if $(subst --utilization $(UTILIZATION),--utilization 60,$(FLOORPLAN_CHECK)) $< > $(CHECKS)/utilization_bad.txt; then \
 	  echo "check-floorplan-bad: a 60% target passed"; exit 1; \
 	fi
-	@grep "utilization" $(CHECKS)/utilization_bad.txt
+	@grep "under the target" $(CHECKS)/utilization_bad.txt
+	@if $(subst --utilization $(UTILIZATION),--utilization 54,$(FLOORPLAN_CHECK)) $< > $(CHECKS)/utilization_over.txt; then \
+	  echo "check-floorplan-bad: a 54% target passed"; exit 1; \
+	fi
+	@grep "over the target" $(CHECKS)/utilization_over.txt
 	@echo "check-floorplan-bad: the spoilt floorplan and the wrong target failed, as they must"
 
 # Through global placement: constraints, macros and supplies. A check that

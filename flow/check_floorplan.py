@@ -12,7 +12,7 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION_SPREAD = 2.0     # percentage points either side of the target
+UTILIZATION_SPREAD = 2.0     # percentage points below the target
 ASPECT_SPREAD      = 0.01
 KEEP_OUT           = 5.0     # um along each macro pin edge
 CHANNEL            = 80.0    # um between the two macros of a facing pair
@@ -144,9 +144,15 @@ def check_outline(rows, components, sizes, target):
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in
                (footprint(c, sizes) for c in components.values() if not c[0].startswith(NON_CELLS)))
     utilization = 100.0 * used / area
-    print(f"core {right - left:.1f} x {top - bottom:.1f} um, utilization {utilization:.1f}%")
-    if abs(utilization - target) > UTILIZATION_SPREAD:
-        fault(f"utilization {utilization:.1f}% is not within {UTILIZATION_SPREAD} points of {target}%")
+    print(f"core {right - left:.1f} x {top - bottom:.1f} um, cells and macros {used:,.0f} um2, "
+          f"utilization {utilization:.2f}%")
+
+    # The target is a ceiling for every stage. The floor leaves room for the
+    # tree and the repairs that come after placement
+    if utilization > target:
+        fault(f"utilization {utilization:.2f}% is over the target of {target}%")
+    if utilization < target - UTILIZATION_SPREAD:
+        fault(f"utilization {utilization:.2f}% is more than {UTILIZATION_SPREAD} points under the target of {target}%")
     return core
 
 
