@@ -57,4 +57,6 @@ Record                   Decision
                          sign-off open on mutants only
 ``queue_column.rst``     testbench sequence that reaches the queue's column
                          wait, whole sign-off and release run pass
+``utilization.rst``      macros clocked ahead of their writers, hold margin
+                         back to 0.10 ns, routed utilization 55.87%
 =======================  =======================================================

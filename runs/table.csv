@@ -32,3 +32,13 @@ route-reserve,final,0.877,0.000,0.054,,0,1701952
 signoff-reserve,signoff,0.743,0.000,0.044,,0,1701952
 signoff-pass,signoff,0.743,0.000,0.044,,0,1701952
 signoff-release,signoff,0.743,0.000,0.044,,0,1701952
+route-derive,final,,,,,,1682305
+route-util1,final,0.860,0.000,0.063,,0,1684341
+signoff-util1,signoff-partial,0.700,0.000,0.050,,0,1684341
+route-util2,global-route,1.033,0.000,0.049,,,1692934
+route-util2,final,1.090,0.000,0.003,,0,
+route-util3,detail-place,0.715,0.000,-0.230,,,1649626
+route-util3,cts,0.869,0.000,0.078,,,1682997
+route-util3,global-route,0.850,0.000,0.073,0,,1683851
+route-util3,final,0.875,0.000,0.065,,0,1683911
+signoff-util3,signoff-partial,0.725,0.000,0.054,,0,1683911
