@@ -2,39 +2,149 @@
 # handoff.mk  Views of the routed block for chip integration
 # ============================================================================
 
+HANDOFF      := $(FLOW_BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+MODES        := func shift mbist
+
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc \
+        check-views check-views-bad
+
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Corners
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
-MODES   := func shift mbist
+TIMING_VIEWS := slow typ fast
 
-handoff: $(HANDOFF)/gdc.gds $(HANDOFF)/gdc.spef $(foreach c,slow typ fast,$(HANDOFF)/gdc_$(c).lib) \
-         $(foreach m,$(MODES),$(HANDOFF)/gdc_$(m).sdc)
+VIEW_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+VIEW_LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+VIEW_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
-$(HANDOFF)/gdc.gds: $(RESULTS)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The platform's extraction rules hold one model (index 0, nominal), so one
+# SPEF is written and every timing view is built on it
+RC_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+RC_CORNERS := nom
 
-$(HANDOFF)/gdc.spef: $(RESULTS)/6_final.odb
-	@mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.spef $@
+RC_INDEX_nom := 0
 
-# Timing view of a corner: $(call view,CORNER,LIBERTY FILES)
-define view
-$(HANDOFF)/gdc_$(1).lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(SDC_FILES)
-	@mkdir -p $(HANDOFF)
-	LIBS="$(2)" ODB=$(CURDIR)/$$< SDC=$(FLOW_SDC) SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CORNER=$(1) \
-	  OUT=$(CURDIR)/$(HANDOFF) $$(call layout,flow/handoff.tcl,$(HANDOFF)/gdc_$(1).log)
+VIEW_RC_slow := nom
+VIEW_RC_typ  := nom
+VIEW_RC_fast := nom
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# The root Makefile defines its key after this file is read, so the views
+# carry their own copy: $(call view_key,NAME,CONTENT,PREREQUISITES,TEXT)
+define view_key
+$(KEYS)/$(1).key: $(3) FORCE
+	@mkdir -p $(KEYS)
+	@{ sha256sum $(2); echo "$(4)"; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call view,slow,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)))
-$(eval $(call view,typ,$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)))
-$(eval $(call view,fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)))
+$(eval $(call view_key,handoff_db,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.odb,$(TOOL_VERSIONS)))
+$(eval $(call view_key,handoff_gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.gds))
+$(eval $(call view_key,handoff_lef,$(KEYS)/handoff_db.key flow/handoff_lef.tcl,$(KEYS)/handoff_db.key))
+$(eval $(call view_key,handoff_netlist,$(KEYS)/handoff_db.key flow/handoff_netlist.tcl,$(KEYS)/handoff_db.key))
 
-$(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v: $(HANDOFF)/gdc_slow.lib
+$(foreach r,$(RC_CORNERS),$(eval $(call view_key,handoff_spef_$(r), \
+  $(KEYS)/handoff_db.key flow/handoff_spef.tcl $(RC_RULES),$(KEYS)/handoff_db.key,$(RC_INDEX_$(r)))))
 
-$(HANDOFF)/gdc_%.sdc: $(RESULTS)/6_final.odb flow/handoff_sdc.tcl $(SDC_FILES)
-	@mkdir -p $(HANDOFF)
-	LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" ODB=$(CURDIR)/$< \
-	  SDC=constraints/$*.sdc MODE=$* OUT=$(CURDIR)/$(HANDOFF) $(call layout,flow/handoff_sdc.tcl,$(HANDOFF)/gdc_$*.sdc.log)
+$(foreach c,$(TIMING_VIEWS),$(eval $(call view_key,handoff_lib_$(c), \
+  $(KEYS)/handoff_db.key $(KEYS)/handoff_spef_$(VIEW_RC_$(c)).key flow/handoff.tcl $(SDC_FILES) $(VIEW_LIBS_$(c)), \
+  $(KEYS)/handoff_db.key $(HANDOFF)/gdc_$(VIEW_RC_$(c)).spef)))
+
+$(foreach m,$(MODES),$(eval $(call view_key,handoff_sdc_$(m), \
+  $(KEYS)/handoff_db.key $(KEYS)/handoff_spef_$(VIEW_RC_slow).key flow/handoff_sdc.tcl $(SDC_FILES) $(VIEW_LIBS_slow), \
+  $(KEYS)/handoff_db.key $(HANDOFF)/gdc_$(VIEW_RC_slow).spef)))
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc
+
+handoff-gds:     $(HANDOFF)/gdc.gds
+handoff-lef:     $(HANDOFF)/gdc.lef
+handoff-netlist: $(HANDOFF)/gdc.v
+handoff-spef:    $(foreach r,$(RC_CORNERS),$(HANDOFF)/gdc_$(r).spef)
+handoff-lib:     $(foreach c,$(TIMING_VIEWS),$(HANDOFF)/gdc_$(c).lib)
+handoff-sdc:     $(foreach m,$(MODES),$(HANDOFF)/gdc_$(m).sdc)
+
+# Each recipe writes beside its target and renames at the end, so that a
+# session that stops halfway leaves no view behind that make takes as built
+
+# GDS with the SRAM layouts, as the flow merged it
+$(HANDOFF)/gdc.gds: $(KEYS)/handoff_gds.key
+	@mkdir -p $(dir $@)
+	cp $(RESULTS)/6_final.gds $@.new
+	mv $@.new $@
+
+# Abstract
+$(HANDOFF)/gdc.lef: $(KEYS)/handoff_lef.key
+	@mkdir -p $(HANDOFF_LOGS)
+	ODB=$(CURDIR)/$(RESULTS)/6_final.odb OUT=$(CURDIR)/$@.new \
+	  $(call layout,flow/handoff_lef.tcl,$(HANDOFF_LOGS)/gdc_lef.log)
+	mv $@.new $@
+
+# Netlist
+$(HANDOFF)/gdc.v: $(KEYS)/handoff_netlist.key
+	@mkdir -p $(HANDOFF_LOGS)
+	ODB=$(CURDIR)/$(RESULTS)/6_final.odb OUT=$(CURDIR)/$@.new \
+	  $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/gdc_netlist.log)
+	mv $@.new $@
+
+# Parasitics of one RC model: $(call spef_view,RC)
+define spef_view
+$(HANDOFF)/gdc_$(1).spef: $(KEYS)/handoff_spef_$(1).key
+	@mkdir -p $(HANDOFF_LOGS)
+	ODB=$(CURDIR)/$(RESULTS)/6_final.odb RULES=$(RC_RULES) RC_INDEX=$(RC_INDEX_$(1)) OUT=$(CURDIR)/$$@.new \
+	  $$(call layout,flow/handoff_spef.tcl,$(HANDOFF_LOGS)/gdc_$(1)_spef.log)
+	mv $$@.new $$@
+endef
+
+$(foreach r,$(RC_CORNERS),$(eval $(call spef_view,$(r))))
+
+# Timing model of one corner, one session each: $(call timing_view,CORNER)
+define timing_view
+$(HANDOFF)/gdc_$(1).lib: $(KEYS)/handoff_lib_$(1).key
+	@mkdir -p $(HANDOFF_LOGS)
+	LIBS="$(VIEW_LIBS_$(1))" ODB=$(CURDIR)/$(RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
+	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_$(1)).spef LIBRARY=gdc_$(1) OUT=$(CURDIR)/$$@.new \
+	  $$(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/gdc_$(1)_lib.log)
+	mv $$@.new $$@
+endef
+
+$(foreach c,$(TIMING_VIEWS),$(eval $(call timing_view,$(c))))
+
+# Constraints of one mode, written flat at the slow corner
+$(HANDOFF)/gdc_%.sdc: $(KEYS)/handoff_sdc_%.key
+	@mkdir -p $(HANDOFF_LOGS)
+	LIBS="$(VIEW_LIBS_slow)" ODB=$(CURDIR)/$(RESULTS)/6_final.odb SDC=constraints/$*.sdc \
+	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_slow).spef OUT=$(CURDIR)/$@.new \
+	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/gdc_$*_sdc.log)
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Integration check
+# ----------------------------------------------------------------------------
+
+VIEW_CHECK = python3 scripts/check_views.py --views $(HANDOFF) --def $(DEFS)/6_final.def \
+	--config signoff/$(DESIGN).toml --macro-lefs "$(ADDITIONAL_LEFS)" --rc $(VIEW_RC_slow) \
+	--slow-libs "$(VIEW_LIBS_slow)" --typ-libs "$(VIEW_LIBS_typ)" --fast-libs "$(VIEW_LIBS_fast)"
+
+check-views: handoff $(DEFS)/6_final.def
+	$(VIEW_CHECK) --reports $(CHECKS)/views
+
+# An abstract with the golden stream's valid pin moved to the west edge
+# must fail the check
+check-views-bad: $(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v $(DEFS)/6_final.def
+	@mkdir -p $(CHECKS)/views_bad
+	python3 flow/spoil_abstract.py $(HANDOFF)/gdc.lef $(CHECKS)/views_bad/gdc.lef
+	@if $(VIEW_CHECK) --reports $(CHECKS)/views_bad --lef $(CHECKS)/views_bad/gdc.lef --only lef \
+	    > $(CHECKS)/views_bad/check.txt 2>&1; then \
+	  cat $(CHECKS)/views_bad/check.txt; echo "check-views-bad: the spoilt abstract passed"; exit 1; \
+	fi
+	@grep "gold_tvalid" $(CHECKS)/views_bad/check.txt
+	@echo "check-views-bad: the spoilt abstract failed, as it must"

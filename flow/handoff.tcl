@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl  Timing view, abstract, netlist and SDC of the block
+# handoff.tcl  Timing model of the routed block at one corner
 # ============================================================================
 
 # One corner a session, because with several corners loaded the fast view
@@ -22,10 +22,4 @@ set_propagated_clock [all_clocks]
 
 # The view carries the tree's latency in its arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name gdc_$env(CORNER) $env(OUT)/gdc_$env(CORNER).lib
-
-# Abstract, netlist and constraints once
-if {$env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $env(OUT)/gdc.lef
-  write_verilog $env(OUT)/gdc.v
-}
+write_timing_model -library_name $env(LIBRARY) $env(OUT)

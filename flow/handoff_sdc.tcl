@@ -7,6 +7,9 @@ foreach lib $env(LIBS) {
 }
 read_db $env(ODB)
 
+# Port budgets name the register nearest the mean clock arrival, which is
+# picked here on the extracted wires rather than on none
+read_spef $env(SPEF)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
-write_sdc -no_timestamp $env(OUT)/gdc_$env(MODE).sdc
+write_sdc -no_timestamp $env(OUT)
