@@ -222,12 +222,14 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off on the layout rebuilt to GDS. OWN_CHECKS lists the
-# project's own check targets, which run before the command
+# The whole sign-off on the layout rebuilt to GDS, with the hand-off views.
+# OWN_CHECKS lists the project's own check targets, which run before the
+# command. The run writes its figures to runs/signoff.csv, which the release
+# run's record check then compares with
 OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
 
 signoff: final handoff $(OWN_CHECKS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
 
 # ----------------------------------------------------------------------------
 # Picture
