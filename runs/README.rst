@@ -59,4 +59,6 @@ Record                   Decision
                          wait, whole sign-off and release run pass
 ``utilization.rst``      macros clocked ahead of their writers, hold margin
                          back to 0.10 ns, routed utilization 55.87%
+``handoff_views.rst``    hand-off views built as targets of their own, the
+                         router's timing views kept
 =======================  =======================================================
