@@ -7,7 +7,10 @@ POWER_SIM := $(shell command -v poppy)
 POWER_DIR     := build/power
 POWER_RUNS    := workload idle half
 POWER_THREADS := 3
-POWER_ROWS    := 24
+
+# Cycles kept after the beat that closes the last band. The search and
+# refinement of that close take about 17 cycles from the beat
+POWER_TAIL := 32
 
 # The routed database by default. An earlier stage needs its own SDC, for
 # example POWER_STAGE=4_cts POWER_SDC=$(RESULTS)/4_cts.sdc
@@ -30,28 +33,32 @@ POWER_LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(POWER_THREADS) -exit
 # ----------------------------------------------------------------------------
 
 # A second top beside the testbench dumps the netlist over the window and
-# prints its bounds. The idle run's window is the bench's idle phase. The
-# others start at the first steady row and last POWER_ROWS rows, within the
-# steady part of the swath. A module bound into each macro counts its clock
-# edges by the state of its enables, since the macro's energy depends on that
-# state at the edge and the router can only weigh it by the enables' duty
+# prints its bounds. The idle run's window is the bench's idle phase. A swath
+# run's window starts at the edge that takes the swath's first live beat and
+# ends POWER_TAIL cycles after the beat that closes its last whole band, so
+# that every band is summed and every close searched and refined inside it.
+# The close sits 16 beats before the end of row 31 of its band. A module
+# bound into each macro counts its clock edges by the state of its enables,
+# since the macro's energy depends on that state at the edge and the router
+# can only weigh it by the enables' duty
 define POWER_WINDOW
 `timescale 1ns/1ps
 module power_window;
+  localparam int BAND_ROWS   = 32;
+  localparam int CLOSE_BEATS = 16;
+
   string  test_name = "workload";
   string  dump_file = "power.vcd";
   bit     active = 1'b0;
   longint begin_ps;
   longint end_ps;
   int     cycles = 0;
-
-  function automatic bit in_window();
-    if (test_name == "idle") begin
-      return gdc_tb.idle_window;
-    end
-    return gdc_tb.live_index < gdc_tb.steady_begin + $(POWER_ROWS) * gdc_tb.swath_row_beats[0]
-        && gdc_tb.live_index < gdc_tb.steady_end;
-  endfunction
+  int     row_beats = 0;
+  int     bands = 0;
+  int     first_beat = -1;
+  int     last_beat = -1;
+  int     closes = 0;
+  int     close_beat [$$];
 
   initial begin
     void'($$value$$plusargs("test=%s", test_name));
@@ -62,24 +69,61 @@ module power_window;
 
     if (test_name == "idle") begin
       wait (gdc_tb.idle_window);
+      @(posedge gdc_tb.clk);
+      start();
+      do begin
+        @(posedge gdc_tb.clk);
+        cycles++;
+      end while (gdc_tb.idle_window);
+      stop();
+      $$display("POWER WINDOW %0d %0d %0d none none 0 0 0", begin_ps, end_ps, cycles);
     end else begin
       wait (gdc_tb.steady_end > 0);
-      wait (gdc_tb.live_index >= gdc_tb.steady_begin);
+      row_beats = gdc_tb.swath_row_beats[0];
+      bands = gdc_tb.swath_height[0] / BAND_ROWS;
+      for (int band = 0; band < bands; band++) begin
+        close_beat.push_back(gdc_tb.swath_live_start[0] + (BAND_ROWS * band + BAND_ROWS - 1) * row_beats
+                             + row_beats - 1 - CLOSE_BEATS);
+      end
+      if (bands == 0) begin
+        $$display("POWER NO WINDOW: swath 0 of %0d rows closes no band", gdc_tb.swath_height[0]);
+      end else begin
+        wait (gdc_tb.live_index > gdc_tb.swath_live_start[0]);
+        start();
+        first_beat = gdc_tb.live_index - 1 - gdc_tb.swath_live_start[0];
+        while (gdc_tb.live_index <= close_beat[bands - 1]) begin
+          @(posedge gdc_tb.clk);
+          cycles++;
+        end
+        repeat ($(POWER_TAIL)) begin
+          @(posedge gdc_tb.clk);
+          cycles++;
+        end
+        stop();
+        last_beat = gdc_tb.live_index - 1 - gdc_tb.swath_live_start[0];
+        foreach (close_beat[band]) begin
+          if (close_beat[band] - gdc_tb.swath_live_start[0] >= first_beat &&
+              close_beat[band] - gdc_tb.swath_live_start[0] <= last_beat) begin
+            closes++;
+          end
+        end
+        $$display("POWER WINDOW %0d %0d %0d %0d %0d %0d %0d %0d", begin_ps, end_ps, cycles,
+                  first_beat, last_beat, row_beats, closes, bands);
+      end
     end
-    @(posedge gdc_tb.clk);
+  end
+
+  task automatic start();
     $$dumpon;
     active = 1'b1;
     begin_ps = longint'($$realtime * 1000.0);
+  endtask
 
-    do begin
-      @(posedge gdc_tb.clk);
-      cycles++;
-    end while (in_window());
+  task automatic stop();
     active = 1'b0;
     end_ps = longint'($$realtime * 1000.0);
     $$dumpoff;
-    $$display("POWER WINDOW %0d %0d %0d", begin_ps, end_ps, cycles);
-  end
+  endtask
 endmodule
 
 module power_macro_access #(parameter string CELL = "") (
@@ -160,10 +204,10 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/$(POWER_STAGE).v $(POWER_DIR)/power_window.sv t
 	status=$$?; \
 	echo "$*: simulation exit $$status after $$(( $$(date +%s) - start )) s"; \
 	grep -q "^BENCH PASS" $(POWER_DIR)/$*.sim.log || { tail -20 $(POWER_DIR)/$*.sim.log; rm -f $@; exit 1; }
-	awk '/^POWER WINDOW/ { print $$3, $$4, $$5 }' $(POWER_DIR)/$*.sim.log > $(POWER_DIR)/$*.window
+	awk '/^POWER WINDOW/ { $$1 = $$2 = ""; print substr($$0, 3) }' $(POWER_DIR)/$*.sim.log > $(POWER_DIR)/$*.window
 	@test -s $(POWER_DIR)/$*.window || { echo "$*: no window in $(POWER_DIR)/$*.sim.log"; rm -f $@; exit 1; }
 	sed -n 's/^POWER ACCESS //p' $(POWER_DIR)/$*.sim.log > $(POWER_DIR)/$*.access
-	@echo "$*: window $$(cat $(POWER_DIR)/$*.window) (begin ps, end ps, cycles)"
+	@echo "$*: window $$(cat $(POWER_DIR)/$*.window) (begin ps, end ps, cycles, first and last beat, beats a row, closes, bands)"
 
 power-activity: $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
 
@@ -180,12 +224,18 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd flow/power.tcl
 
 POWER_REPORTS = $(POWER_RUNS:%=$(POWER_DIR)/%.rpt)
 
-check-power: $(POWER_REPORTS)
-	python3 scripts/check_power.py $(POWER_REPORTS)
+# The figures of the three runs go to a table beside the reports
+POWER_TABLE = $(POWER_DIR)/power.csv
 
-# Three spoilt inputs must fail: the workload's report standing in for the
-# idle run, a half-width report without its macro row, and a half-width report
-# carrying the workload's macro clock counts
+check-power: $(POWER_REPORTS)
+	@rm -f $(POWER_TABLE)
+	python3 scripts/check_power.py --table $(POWER_TABLE) $(POWER_REPORTS) > $(POWER_DIR)/check.txt; \
+	  status=$$?; cat $(POWER_DIR)/check.txt; exit $$status
+
+# Four spoilt inputs must fail: the workload's report standing in for the
+# idle run, a half-width report without its macro row, a half-width report
+# carrying the workload's macro clock counts, and a workload window that
+# holds only one of its two band closes
 check-power-bad: $(POWER_REPORTS)
 	@mkdir -p $(POWER_DIR)/bad
 	sed 's/^run .*/run         idle/' $(POWER_DIR)/workload.rpt > $(POWER_DIR)/bad/idle.rpt
@@ -208,7 +258,13 @@ check-power-bad: $(POWER_REPORTS)
 	  echo "check-power-bad: half-width power with every macro busy passed"; exit 1; \
 	fi
 	@grep "^half ratio.*FAIL.*clock edges" $(POWER_DIR)/bad/busy_macros.txt
-	@echo "check-power-bad: the three spoilt reports failed, as they must"
+	sed 's/^closes .*/closes      1/' $(POWER_DIR)/workload.rpt > $(POWER_DIR)/bad/workload_close.rpt
+	@if python3 scripts/check_power.py $(POWER_DIR)/bad/workload_close.rpt $(POWER_DIR)/idle.rpt \
+	  $(POWER_DIR)/half.rpt > $(POWER_DIR)/bad/one_close.txt; then \
+	  echo "check-power-bad: a workload window with one band close passed"; exit 1; \
+	fi
+	@grep "holds 1 of 2 band closes" $(POWER_DIR)/bad/one_close.txt
+	@echo "check-power-bad: the four spoilt reports failed, as they must"
 
 .PHONY: power-activity check-power check-power-bad POWER_FORCE
 .SECONDARY: $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
