@@ -36,7 +36,7 @@ if {$env(SPEF) ne ""} {
 # Activity of the run's window
 # ----------------------------------------------------------------------------
 
-lassign $env(WINDOW) begin_ps end_ps cycles
+lassign $env(WINDOW) begin_ps end_ps cycles first_beat last_beat row_beats closes bands
 read_vcd -scope gdc_tb/dut -begin_time $begin_ps -end_time $end_ps $env(VCD)
 
 # ----------------------------------------------------------------------------
@@ -55,6 +55,11 @@ foreach lib $env(TYP_LIBS) {
 puts $out [format "%-11s %s" clock_ns [get_property [get_clocks clk] period]]
 puts $out [format "%-11s %s %s" window_ps $begin_ps $end_ps]
 puts $out [format "%-11s %s" cycles $cycles]
+puts $out [format "%-11s %s %s" beats $first_beat $last_beat]
+puts $out [format "%-11s %s" row_beats $row_beats]
+puts $out [format "%-11s %s" closes $closes]
+puts $out [format "%-11s %s" bands $bands]
+puts $out [format "%-11s %s" activity "vcd [file tail $env(VCD)]"]
 puts $out "\nsection activity"
 close $out
 
@@ -78,11 +83,12 @@ proc rises_per_cycle {pin} {
 
 set out [open $report a]
 puts $out "\nsection clock_gates"
-puts $out [format "%-48s %s" gate rises_per_cycle]
+puts $out [format "%-56s %8s %8s" gate per_cycle rises]
 set gates {}
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
   set pin [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
-  lappend gates [format "%-48s %.3f" [get_full_name $gate] [rises_per_cycle $pin]]
+  set rises [rises_per_cycle $pin]
+  lappend gates [format "%-56s %8.5f %8.0f" [get_full_name $gate] $rises [expr {$rises * $cycles}]]
 }
 puts $out [join [lsort $gates] \n]
 
@@ -143,6 +149,30 @@ report_power -corner typ -digits 4 -highest_power_instances 15 >> $report
 # Macro clock edges by enable state
 # ----------------------------------------------------------------------------
 
+# Clock rises a cycle and the duty of each enable as the router annotates
+# them. It weighs each conditional clock-pin energy by the product of these
+# duties, taken over the whole window and not at the clock edges
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set out [open $report a]
+puts $out "\nsection macro_enables"
+puts $out [format "%-36s %8s %7s %7s %7s %8s %7s %7s %7s" macro clock men wen ren bist_clk bist_men bist_wen bist_ren]
+set rows {}
+foreach macro $macros {
+  set row [format "%-36s" [get_full_name $macro]]
+  foreach prefix {A_ A_BIST_} {
+    set clock [get_pins -of_objects $macro -filter "lib_pin_name == ${prefix}CLK"]
+    append row [format " %8.4f" [rises_per_cycle $clock]]
+    foreach enable {MEN WEN REN} {
+      set pin [get_pins -of_objects $macro -filter "lib_pin_name == ${prefix}${enable}"]
+      lassign [get_property $pin activity] density duty
+      append row [format " %7.4f" $duty]
+    }
+  }
+  lappend rows $row
+}
+puts $out [join [lsort $rows] \n]
+close $out
+
 # The counts from the simulation, and each macro's power with its clock pins
 # at rest, so that the clock-pin energy can be taken from the counts instead
 set access [open $env(ACCESS)]
@@ -153,7 +183,6 @@ close $access
 puts $out "\nsection macros_clock_at_rest"
 close $out
 
-set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set_power_activity -pins [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"] \
   -density 0 -duty 0
 report_power -corner typ -digits 4 -instances $macros >> $report

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_power.py  Idle and half-width power against full load
+# check_power.py  Power of the three workloads and their ratios
 # ============================================================================
 
 import argparse
@@ -12,10 +12,14 @@ IDLE_LIMIT_PCT = 15.0
 HALF_LIMIT_PCT = 60.0
 
 RUNS = ("workload", "idle", "half")
+SWATH_RUNS = ("workload", "half")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 MIN_ANNOTATED_PCT = 95.0
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+
+ENABLE_COLUMNS = ("clock", "men", "wen", "ren", "bist_clock", "bist_men", "bist_wen", "bist_ren")
+ESTIMATE_COLUMNS = "macros_mw total_mw macros_router_mw total_router_mw total_of_full_load_pct total_router_of_full_load_pct"
 
 
 class ReportError(Exception):
@@ -39,6 +43,15 @@ def sections(text):
     return parts
 
 
+def macro_name(name):
+    name = name.replace("\\", "")
+    if name.startswith("gdc_tb.dut."):
+        name = name[len("gdc_tb.dut."):]
+    if name.endswith(".power_access"):
+        name = name[:-len(".power_access")]
+    return name
+
+
 def read_report(path):
     try:
         with open(path) as handle:
@@ -52,7 +65,8 @@ def read_report(path):
         if line.strip():
             key, _, value = line.partition(" ")
             header.setdefault(key, value.strip())
-    for key in ("run", "database", "parasitics", "corner", "clock_ns", "window_ps", "cycles"):
+    for key in ("run", "database", "parasitics", "corner", "clock_ns", "window_ps", "cycles",
+                "beats", "row_beats", "closes", "bands", "activity"):
         if key not in header:
             raise ReportError(f"{path}: no {key} line")
     window = header["window_ps"].split()
@@ -69,6 +83,20 @@ def read_report(path):
     cycle_ns = (end - begin) / cycles / 1000.0
     if abs(cycle_ns - clock_ns) > 0.01 * clock_ns:
         raise ReportError(f"{path}: the window gives {cycle_ns:.3f} ns a cycle, the clock is {clock_ns:.3f} ns")
+
+    # Live beats of the swath inside the window, none in the idle run
+    beats = header["beats"].split()
+    if beats == ["none", "none"]:
+        first_beat = last_beat = None
+    elif len(beats) == 2 and all(re.fullmatch(r"-?\d+", value) for value in beats):
+        first_beat, last_beat = (int(value) for value in beats)
+    else:
+        raise ReportError(f"{path}: beats '{header['beats']}' unreadable")
+    for key in ("row_beats", "closes", "bands"):
+        if not header[key].isdigit():
+            raise ReportError(f"{path}: {key} '{header[key]}' unreadable")
+    row_beats = int(header["row_beats"])
+    rows = (last_beat - first_beat + 1) / row_beats if first_beat is not None and row_beats else 0.0
 
     # Diagnostic sections need only be present
     for name in ("clock_gates", "clocked_registers", "units", "highest"):
@@ -115,7 +143,8 @@ def read_report(path):
     macro_rows = instance_rows(path, parts, "macros")
     if sorted(macros_at_rest) != sorted(macro_rows):
         raise ReportError(f"{path}: the macros at rest are not the macros of the power section")
-    access = access_counts(path, parts, len(macro_rows))
+    access = access_counts(path, parts, macro_rows)
+    enables = enable_rows(path, parts, macro_rows)
 
     cell = [sum(groups[group][column] for group in CELL_GROUPS) for column in range(4)]
     return {
@@ -124,15 +153,21 @@ def read_report(path):
         "database": header["database"],
         "parasitics": header["parasitics"],
         "corner": header["corner"],
+        "activity": header["activity"],
         "cycles": cycles,
+        "rows": rows,
+        "closes": int(header["closes"]),
+        "bands": int(header["bands"]),
         "window_us": (end - begin) / 1e6,
         "annotated_pct": annotated_pct,
         "cell": cell,
         "macro": groups["Macro"],
         "total": groups["Total"][3],
         "libraries": libraries,
-        "macros_at_rest": sum(macros_at_rest.values()),
+        "macro_rows": macro_rows,
+        "macros_at_rest": macros_at_rest,
         "access": access,
+        "enables": enables,
         "window_s": (end - begin) * 1e-12,
     }
 
@@ -144,7 +179,7 @@ def instance_rows(path, parts, name):
     for line in parts[name]:
         found = re.match(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+({NUMBER})\s+(\S+)\s*$", line)
         if found:
-            rows[found.group(2)] = float(found.group(1))
+            rows[macro_name(found.group(2))] = float(found.group(1))
     if not rows:
         raise ReportError(f"{path}: no instance rows in the {name} section")
     return rows
@@ -152,7 +187,7 @@ def instance_rows(path, parts, name):
 
 # Counts of clock edges by enable state {MEN, WEN, REN}, for the functional
 # and the BIST clock pin, and of edges with an unknown enable
-def access_counts(path, parts, macro_count):
+def access_counts(path, parts, macro_rows):
     if "macro_access" not in parts:
         raise ReportError(f"{path}: no macro_access section")
     access = []
@@ -163,11 +198,28 @@ def access_counts(path, parts, macro_count):
         if len(fields) != 19 or not all(field.isdigit() for field in fields[2:]):
             raise ReportError(f"{path}: macro_access line '{line}' unreadable")
         counts = [int(field) for field in fields[2:]]
-        access.append({"instance": fields[0], "cell": fields[1], "functional": counts[0:8],
+        access.append({"instance": macro_name(fields[0]), "cell": fields[1], "functional": counts[0:8],
                        "bist": counts[8:16], "unknown": counts[16]})
-    if len(access) != macro_count:
-        raise ReportError(f"{path}: {len(access)} macros counted in the simulation, {macro_count} in the database")
+    if len(access) != len(macro_rows):
+        raise ReportError(f"{path}: {len(access)} macros counted in the simulation, {len(macro_rows)} in the database")
     return access
+
+
+# Clock rises a cycle and enable duties of each macro, as annotated
+def enable_rows(path, parts, macro_rows):
+    if "macro_enables" not in parts:
+        raise ReportError(f"{path}: no macro_enables section")
+    enables = {}
+    for line in parts["macro_enables"]:
+        fields = line.split()
+        if not fields or fields[0] == "macro":
+            continue
+        if len(fields) != 1 + len(ENABLE_COLUMNS) or not all(re.fullmatch(NUMBER, field) for field in fields[1:]):
+            raise ReportError(f"{path}: macro_enables line '{line}' unreadable")
+        enables[macro_name(fields[0])] = dict(zip(ENABLE_COLUMNS, (float(field) for field in fields[1:])))
+    if sorted(enables) != sorted(macro_rows):
+        raise ReportError(f"{path}: the macros of the macro_enables section are not those of the power section")
+    return enables
 
 
 # ----------------------------------------------------------------------------
@@ -218,21 +270,118 @@ def evaluate(condition, values, library_path):
     return bool(eval("".join(words), {"__builtins__": {}}))
 
 
-def access_power(report):
-    energy_pj = 0.0
+# Probability of each enable state when the three enables are taken as
+# independent signals with their annotated duties
+def duty_shares(men, wen, ren):
+    shares = []
+    for state in range(8):
+        share = 1.0
+        for bit, duty in ((state >> 2 & 1, men), (state >> 1 & 1, wen), (state & 1, ren)):
+            share *= duty if bit else 1.0 - duty
+        shares.append(share)
+    return shares
+
+
+# Clock-pin power of each macro in watts, once from the counted edges and once
+# from the annotated duties as the router weighs them
+def macro_clock_power(report):
+    rows = []
     unknown = 0
     for macro in report["access"]:
+        name = macro["instance"]
         library = [path for path in report["libraries"] if path.split("/")[-1].startswith(macro["cell"] + "_")]
         if len(library) != 1:
             raise ReportError(f"{report['path']}: {len(library)} libraries for {macro['cell']}")
+        if name not in report["enables"]:
+            raise ReportError(f"{report['path']}: macro {name} counted in the simulation is not in the database")
         functional = clock_pin_energies(library[0], "A_CLK", "A_")
         bist = clock_pin_energies(library[0], "A_BIST_CLK", "A_BIST_")
-        energy_pj += sum(count * energy for count, energy in zip(macro["functional"], functional))
-        energy_pj += sum(count * energy for count, energy in zip(macro["bist"], bist))
+
+        counted_pj = sum(count * energy for count, energy in zip(macro["functional"], functional))
+        counted_pj += sum(count * energy for count, energy in zip(macro["bist"], bist))
         unknown += macro["unknown"]
+
+        activity = report["enables"][name]
+        model_pj = 0.0
+        for prefix, energies in (("", functional), ("bist_", bist)):
+            shares = duty_shares(activity[prefix + "men"], activity[prefix + "wen"], activity[prefix + "ren"])
+            edges = activity[prefix + "clock"] * report["cycles"]
+            model_pj += edges * sum(share * energy for share, energy in zip(shares, energies))
+
+        edges = sum(macro["functional"])
+        rows.append({
+            "instance": name,
+            "cell": macro["cell"],
+            "clock_per_cycle": edges / report["cycles"],
+            "men_duty": activity["men"],
+            "men_at_edges": sum(macro["functional"][4:8]) / edges if edges else 0.0,
+            "read_at_edges": macro["functional"][5] / edges if edges else 0.0,
+            "write_at_edges": macro["functional"][6] / edges if edges else 0.0,
+            "router": report["macro_rows"][name] - report["macros_at_rest"][name],
+            "model": model_pj * 1e-12 / report["window_s"],
+            "counted": counted_pj * 1e-12 / report["window_s"],
+            "at_rest": report["macros_at_rest"][name],
+        })
     if unknown:
         raise ReportError(f"{report['path']}: {unknown} macro clock edges with an unknown enable")
-    return report["macros_at_rest"] + energy_pj * 1e-12 / report["window_s"]
+    return rows
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def print_runs(reports):
+    print(f"{'run':<10}{'cycles':>8}{'window':>9}{'rows':>7}{'closes':>8}{'annotated':>11}{'cells':>9}"
+          f"{'macros':>10}{'total':>9}{'macros':>9}{'total':>9}")
+    print(f"{'':<10}{'':>8}{'':>9}{'':>7}{'':>8}{'':>11}{'':>9}{'counted':>10}{'counted':>9}{'router':>9}{'router':>9}")
+    print(f"{'':<10}{'':>8}{'(us)':>9}{'':>7}{'':>8}{'(%)':>11}" + "".join(f"{'(mW)':>{width}}" for width in (9, 10, 9, 9, 9)))
+    for report in reports:
+        print(f"{report['run']:<10}{report['cycles']:>8}{report['window_us']:>9.2f}{report['rows']:>7.2f}"
+              f"{report['closes']:>8}{report['annotated_pct']:>11.1f}{1e3 * report['cell'][3]:>9.3f}"
+              f"{1e3 * report['macros_counted']:>10.3f}{1e3 * report['total_counted']:>9.3f}"
+              f"{1e3 * report['macro'][3]:>9.3f}{1e3 * report['total']:>9.3f}")
+    print()
+    print("Standard cells by kind (mW): internal, switching, leakage")
+    for report in reports:
+        internal, switching, leakage, _ = (1e3 * value for value in report["cell"])
+        print(f"  {report['run']:<10}{internal:>9.3f}{switching:>10.3f}{leakage:>9.4f}")
+    print()
+    print("Macro figures rest on the single-value energies of the SRAM Liberty and are estimates.")
+    print()
+
+
+def print_macros(report):
+    print(f"Macro clock pins, run {report['run']}: edges a cycle, MEN duty over the window, and the share of")
+    print("edges with MEN, a read and a write; clock-pin power by the router, by the product of the enable")
+    print("duties, and by the counted edges (mW)")
+    print(f"{'macro':<28}{'edges':>7}{'MEN':>7}{'MEN':>7}{'read':>7}{'write':>7}{'router':>9}{'duties':>9}{'counted':>9}")
+    print(f"{'':<28}{'':>7}{'duty':>7}{'edges':>7}{'edges':>7}{'edges':>7}")
+    for row in sorted(report["macro_power"], key=lambda row: row["instance"]):
+        print(f"{row['instance']:<28}{row['clock_per_cycle']:>7.3f}{row['men_duty']:>7.3f}{row['men_at_edges']:>7.3f}"
+              f"{row['read_at_edges']:>7.3f}{row['write_at_edges']:>7.3f}{1e3 * row['router']:>9.4f}"
+              f"{1e3 * row['model']:>9.4f}{1e3 * row['counted']:>9.4f}")
+    print()
+
+
+def write_table(path, reports):
+    workload = reports[0]
+    lines = ["run,cycles,window_us,rows,band_closes,activity,annotated_pct,cells_mw,macros_mw,total_mw,"
+             "macros_router_mw,total_router_mw,cells_of_full_load_pct,total_of_full_load_pct,"
+             "total_router_of_full_load_pct,estimate"]
+    for report in reports:
+        lines.append(f"{report['run']},{report['cycles']},{report['window_us']:.2f},{report['rows']:.2f},"
+                     f"{report['closes']},{report['activity']} test={report['run']},{report['annotated_pct']:.1f},"
+                     f"{1e3 * report['cell'][3]:.3f},{1e3 * report['macros_counted']:.3f},"
+                     f"{1e3 * report['total_counted']:.3f},{1e3 * report['macro'][3]:.3f},{1e3 * report['total']:.3f},"
+                     f"{100.0 * report['cell'][3] / workload['cell'][3]:.2f},"
+                     f"{100.0 * report['total_counted'] / workload['total_counted']:.2f},"
+                     f"{100.0 * report['total'] / workload['total']:.2f},{ESTIMATE_COLUMNS}")
+    try:
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    except OSError as error:
+        raise ReportError(f"{path}: cannot be written ({error.strerror})")
 
 
 # ----------------------------------------------------------------------------
@@ -240,14 +389,19 @@ def access_power(report):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle and half-width power against full load.")
+    parser = argparse.ArgumentParser(description="Power of the three workloads and their ratios.")
     parser.add_argument("reports", nargs=3, metavar="REPORT", help="reports of the workload, idle and half runs, in that order")
+    parser.add_argument("--table", metavar="CSV", help="table of the figures to write")
     arguments = parser.parse_args()
 
     try:
         reports = [read_report(path) for path in arguments.reports]
         for report in reports:
-            report["macro_access"] = access_power(report)
+            report["macro_power"] = macro_clock_power(report)
+            at_rest = sum(row["at_rest"] for row in report["macro_power"])
+            report["macros_counted"] = at_rest + sum(row["counted"] for row in report["macro_power"])
+            report["macros_model"] = at_rest + sum(row["model"] for row in report["macro_power"])
+            report["total_counted"] = report["cell"][3] + report["macros_counted"]
     except ReportError as error:
         print(f"check_power: {error}")
         print("check_power: FAIL")
@@ -259,6 +413,8 @@ def main():
             problems.append(f"{report['path']} holds run {report['run']}, not {expected}")
         if report["annotated_pct"] < MIN_ANNOTATED_PCT:
             problems.append(f"{report['path']}: {report['annotated_pct']:.1f}% of pins annotated, under {MIN_ANNOTATED_PCT:.0f}%")
+        if expected in SWATH_RUNS and (report["bands"] == 0 or report["closes"] != report["bands"]):
+            problems.append(f"{report['path']}: the window holds {report['closes']} of {report['bands']} band closes")
     for key in ("database", "parasitics", "corner"):
         values = {report[key] for report in reports}
         if len(values) != 1:
@@ -267,34 +423,39 @@ def main():
     workload, idle, half = reports
     print(f"database {workload['database']}, parasitics {workload['parasitics']}, corner {workload['corner']}")
     print()
-    print(f"{'run':<10}{'cycles':>8}{'window':>9}{'annotated':>11}{'cells':>9}{'internal':>10}{'switching':>11}"
-          f"{'leakage':>9}{'macros':>9}{'total':>9}{'macros':>10}{'total':>9}")
-    print(f"{'':<10}{'':>8}{'':>9}{'':>11}{'':>9}{'':>10}{'':>11}{'':>9}{'router':>9}{'router':>9}{'accesses':>10}{'accesses':>9}")
-    print(f"{'':<10}{'':>8}{'(us)':>9}{'(%)':>11}" + "".join(f"{'(mW)':>{width}}" for width in (9, 10, 11, 9, 9, 9, 10, 9)))
+    print_runs(reports)
+    print_macros(workload)
+
+    # Macro power three ways
     for report in reports:
-        internal, switching, leakage, cell_total = (1e3 * value for value in report["cell"])
-        report["total_access"] = report["cell"][3] + report["macro_access"]
-        print(f"{report['run']:<10}{report['cycles']:>8}{report['window_us']:>9.2f}{report['annotated_pct']:>11.1f}"
-              f"{cell_total:>9.3f}{internal:>10.3f}{switching:>11.3f}{leakage:>9.4f}"
-              f"{1e3 * report['macro'][3]:>9.3f}{1e3 * report['total']:>9.3f}"
-              f"{1e3 * report['macro_access']:>10.3f}{1e3 * report['total_access']:>9.3f}")
+        router = report["macro"][3]
+        model = report["macros_model"]
+        print(f"{report['run']}: macros {1e3 * router:.3f} mW by the router, {1e3 * model:.3f} mW by the enable duties, "
+              f"{1e3 * report['macros_counted']:.3f} mW by the counted edges")
     print()
 
-    verdicts = []
+    ratios = []
     if workload["cell"][3] <= 0 or workload["total"] <= 0:
         problems.append("the workload report shows no power")
     else:
-        verdicts.append(("idle ratio", "standard cells, idle over full load",
-                         100.0 * idle["cell"][3] / workload["cell"][3], IDLE_LIMIT_PCT))
-        verdicts.append(("half ratio", "with the router's macro power",
-                         100.0 * half["total"] / workload["total"], HALF_LIMIT_PCT))
-        verdicts.append(("half ratio", "with macro power from clock edges by state",
-                         100.0 * half["total_access"] / workload["total_access"], HALF_LIMIT_PCT))
-    for name, meaning, value, limit in verdicts:
+        ratios.append(("idle ratio", "standard cells, idle over full load",
+                       100.0 * idle["cell"][3] / workload["cell"][3], IDLE_LIMIT_PCT))
+        ratios.append(("half ratio", "with the router's macro power",
+                       100.0 * half["total"] / workload["total"], HALF_LIMIT_PCT))
+        ratios.append(("half ratio", "with macro power from clock edges by state",
+                       100.0 * half["total_counted"] / workload["total_counted"], HALF_LIMIT_PCT))
+    for name, meaning, value, limit in ratios:
         status = "pass" if value <= limit else "FAIL"
         print(f"{name}  {value:6.2f}%  limit {limit:.0f}%  {status}  ({meaning})")
         if value > limit:
             problems.append(f"{name} {value:.2f}% over {limit:.0f}% ({meaning})")
+
+    if arguments.table and ratios:
+        try:
+            write_table(arguments.table, reports)
+            print(f"table {arguments.table}")
+        except ReportError as error:
+            problems.append(str(error))
 
     for problem in problems:
         print(f"check_power: {problem}")
