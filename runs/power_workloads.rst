@@ -257,4 +257,6 @@ same cell.
 - The drop at 1.25 times full load is the measured drop scaled by 1.25, not
   a run at that power, and the added macro power was spread evenly over the
   macros of each size.
-- No whole sign-off was run on these changes.
+- No whole sign-off was run on these changes. The sign-off configuration now
+  adds the same macro power (``macro_mw`` under ``[power]``), so its power
+  and drop checks judge the handed-off full load.
