@@ -175,10 +175,10 @@ FLOORPLAN_CHECK = python3 flow/check_floorplan.py \
 	--min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
 
 check-floorplan-placed: $(DEFS)/3_5_place_dp.def
-	$(FLOORPLAN_CHECK) --legal $<
+	$(FLOORPLAN_CHECK) --legal --ceiling $<
 
 check-floorplan-final: $(DEFS)/6_final.def
-	$(FLOORPLAN_CHECK) $<
+	$(FLOORPLAN_CHECK) --ceiling $<
 
 # A placed design with one golden macro turned and the golden stream ports
 # moved west must fail on both, and the good one on a 60% target (too far
@@ -195,7 +195,7 @@ check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	  echo "check-floorplan-bad: a 60% target passed"; exit 1; \
 	fi
 	@grep "under the target" $(CHECKS)/utilization_bad.txt
-	@if $(subst --utilization $(UTILIZATION),--utilization 54,$(FLOORPLAN_CHECK)) $< > $(CHECKS)/utilization_over.txt; then \
+	@if $(subst --utilization $(UTILIZATION),--utilization 54,$(FLOORPLAN_CHECK)) --ceiling $< > $(CHECKS)/utilization_over.txt; then \
 	  echo "check-floorplan-bad: a 54% target passed"; exit 1; \
 	fi
 	@grep "over the target" $(CHECKS)/utilization_over.txt

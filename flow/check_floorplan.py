@@ -12,7 +12,7 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION_SPREAD = 2.0     # percentage points below the target
+UTILIZATION_SPREAD = 2.0     # percentage points from the target
 ASPECT_SPREAD      = 0.01
 KEEP_OUT           = 5.0     # um along each macro pin edge
 CHANNEL            = 80.0    # um between the two macros of a facing pair
@@ -133,7 +133,7 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3
 
 
-def check_outline(rows, components, sizes, target):
+def check_outline(rows, components, sizes, target, ceiling):
     left = min(x for x, _, _ in rows)
     bottom = min(y for _, y, _ in rows)
     right = max(x + length for x, _, length in rows)
@@ -147,10 +147,14 @@ def check_outline(rows, components, sizes, target):
     print(f"core {right - left:.1f} x {top - bottom:.1f} um, cells and macros {used:,.0f} um2, "
           f"utilization {utilization:.2f}%")
 
-    # The target is a ceiling for every stage. The floor leaves room for the
-    # tree and the repairs that come after placement
-    if utilization > target:
+    # The target is a ceiling for the legalized and the routed layout. Global
+    # placement still holds the timing buffers that the repair after it
+    # removes, so there it may lie the spread above. The floor leaves room for
+    # the tree and the repairs that come after placement
+    if ceiling and utilization > target:
         fault(f"utilization {utilization:.2f}% is over the target of {target}%")
+    if not ceiling and utilization > target + UTILIZATION_SPREAD:
+        fault(f"utilization {utilization:.2f}% is more than {UTILIZATION_SPREAD} points over the target of {target}%")
     if utilization < target - UTILIZATION_SPREAD:
         fault(f"utilization {utilization:.2f}% is more than {UTILIZATION_SPREAD} points under the target of {target}%")
     return core
@@ -365,12 +369,13 @@ def main():
     parser.add_argument("--min-layer", required=True)
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--legal", action="store_true", help="cells are legalized on their rows")
+    parser.add_argument("--ceiling", action="store_true", help="the utilization target is a ceiling")
     args = parser.parse_args()
 
     sizes, pin_edges = read_lef(args.lef)
     die, rows, components, pins, nets, grid_layers, blockages = read_def(args.def_file)
 
-    core = check_outline(rows, components, sizes, args.utilization)
+    core = check_outline(rows, components, sizes, args.utilization, args.ceiling)
     check_aspect(core, args.aspect)
     check_macros(core, components, sizes, pin_edges)
     check_keep_outs(components, sizes, pin_edges, blockages, args.legal)

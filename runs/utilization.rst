@@ -109,8 +109,10 @@ route, and routed hold fell to +0.003 ns, so it was not taken. Run
 (``flow/route_layers.tcl``), where the estimate is close to the routed wire.
 
 The floorplan check held utilization to 2 points either side of the target,
-so 56.5% passed. The target is now a ceiling at every stage, with a floor 2
-points under it, and the figure has two decimals. On the routed layout of run
+so 56.5% passed. The target is now a ceiling for the legalized and the
+routed layout, with a floor 2 points under it, and the figure has two
+decimals. Global placement, whose timing buffers the repair after it
+removes, read 56.21% and may still lie up to 2 points over the target. On the routed layout of run
 ``route-reserve`` the check now fails::
 
     core 2126.4 x 1417.5 um, cells and macros 1,701,952 um2, utilization 56.46%
