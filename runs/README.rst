@@ -61,4 +61,6 @@ Record                   Decision
                          back to 0.10 ns, routed utilization 55.87%
 ``handoff_views.rst``    hand-off views built as targets of their own, the
                          router's timing views kept
+``power_workloads.rst``  power of the three workloads, counted macro power
+                         handed off, window with both band closes
 =======================  =======================================================

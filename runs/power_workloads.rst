@@ -9,7 +9,8 @@ Run Record: Power of the Three Workloads
 1 Runs
 ======
 
-The power figures below belong to the routed database of run ``route-util3``
+The run is named ``power-workloads``. Its power figures belong to the routed
+database of run ``route-util3``
 (commit 8b2fc6d), at the typical corner (1.20 V, 25 C) with the parasitics
 that the flow extracted. Each run of the testbench was simulated on the
 netlist written from that database, without delays and in four states, and

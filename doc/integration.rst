@@ -1,0 +1,463 @@
+.. ============================================================================
+.. integration.rst  Integration notes for the chip top
+.. ============================================================================
+
+==============================
+Hawarden-GDC Integration Notes
+==============================
+
+Hawarden-GDC is handed to the chip as one flat hard block (top module ``gdc``)
+in IHP SG13G2. The die measures 2,145.60 x 1,440.18 um and holds the standard
+cells and 16 SRAM macros. Its signal pins lie on Metal2 and Metal3 at the die
+edge, its supply enters on TopMetal1 at six taps for each rail, and TopMetal2
+is left to the chip. Positions and timing below come from the routed layout of
+commit 8b2fc6d (run ``route-util3`` and its sign-off run ``signoff-util3``).
+
+
+1 Views
+=======
+
+The views are built by ``make handoff`` into ``build/flow/handoff`` and are
+listed in the following table.
+
+=============================  ===========================  ===============================  ========================
+File                           Corner                       Content                          Built by
+=============================  ===========================  ===============================  ========================
+``gdc.gds``                    any                          layout, with the layouts of the  ``make handoff-gds``
+                                                            16 SRAM macros merged in
+``gdc.lef``                    any                          abstract with the outline, the   ``make handoff-lef``
+                                                            pins and an obstruction over
+                                                            Metal1 to TopMetal1
+``gdc_slow.lib``               slow_1p08V_125C,             timing model of ``func``, with   ``make handoff-lib``
+                               nominal RC                   the tree's latency in its arcs
+``gdc_typ.lib``                typ_1p20V_25C,               as ``gdc_slow.lib``              ``make handoff-lib``
+                               nominal RC
+``gdc_fast.lib``               fast_1p32V_m40C (macros      as ``gdc_slow.lib``              ``make handoff-lib``
+                               fast_1p32V_m55C),
+                               nominal RC
+``gdc.v``                      any                          routed netlist                   ``make handoff-netlist``
+``gdc_nom.spef``               nominal RC only (model 0     parasitics of every routed net,  ``make handoff-spef``
+                               of the platform's rules)     the one SPEF of every view
+``gdc_func.sdc``,              slow_1p08V_125C,             constraints of each mode,        ``make handoff-sdc``
+``gdc_shift.sdc``,             nominal RC                   written flat, with the port
+``gdc_mbist.sdc``                                           reference pins of that corner
+=============================  ===========================  ===============================  ========================
+
+
+2 Pins
+======
+
+The block has 205 signal pins: 70 on the north edge, 36 on the west, 67 on the
+east and 32 on the south. They are on Metal2 along the north and south edges
+and on Metal3 along the east and west edges. Each pin is 0.20 um wide and
+reaches 0.72 um into the die from its edge. The pins are listed by edge in the
+following table, as placed in the routed layout of run ``route-util3``.
+Positions are pin centres along the edge in die coordinates (um, origin at the
+south-west corner).
+
+=====  ===========================================  ======  ===========================  =====
+Edge   Pins                                         Layer   Position (um)                Pitch
+=====  ===========================================  ======  ===========================  =====
+North  ``gold_tdata[63:0]``                         Metal2  x 1,028.64 to 1,089.12       0.96
+North  ``gold_tdest[1:0]``, ``gold_tlast``,         Metal2  x 1,090.08 to 1,094.88,      0.96
+       ``gold_tready``, ``gold_tuser``,                     in this order
+       ``gold_tvalid``
+West   ``live_tdata[31:0]``, ``live_tlast``,        Metal3  y 20.58 to 49.14             0.84
+       ``live_tuser``, ``live_tvalid``
+West   ``live_tready``                              Metal3  y 395.22
+East   ``defect_tdata[63:0]`` except bits 6, 7      Metal3  y 20.58 to 71.82             0.84
+       and 46, ``defect_tlast``
+East   ``defect_tdata[7]``, ``[6]``, ``[46]``       Metal3  y 112.14, 136.50, 167.58
+East   ``defect_tready``                            Metal3  y 209.58
+East   ``defect_tvalid``                            Metal3  y 268.38
+South  ``scan_in[7:0]``, ``scan_out[7:0]``,         Metal2  x 673.44 to 1,032.48,        0.96
+       ``scan_en``, ``scan_mode``                           spread (section 7.1)
+South  ``rst_n``                                    Metal2  x 1,053.60
+South  ``clk``                                      Metal2  x 1,067.04
+South  ``ring_capture``, ``ring_clk``,              Metal2  x 1,113.12 to 1,118.88,      0.96
+       ``ring_rst_n``, ``ring_sdi``, ``ring_sdo``,          in this order
+       ``ring_shift``, ``ring_update``
+South  ``tap_tck``                                  Metal2  x 1,429.92
+South  ``tap_trst_n``, ``tap_tms``, ``tap_tdo``,    Metal2  x 1,469.28 to 1,472.16,      0.96
+       ``tap_tdi``                                          in this order
+=====  ===========================================  ======  ===========================  =====
+
+The bits of a bus are not in index order. From west to east, ``gold_tdata``
+follows the order of its bit names as text (bit 0, bits 10 to 19, bit 1, bits
+20 to 29 and so on, ending with bits 6 to 9). The live and defect buses are in
+the order that the pin placer chose. The place of every bit is given in the
+abstract. ``scan_en`` lies at x 723.36 and ``scan_mode`` at x 754.08.
+
+
+3 Supply Taps
+=============
+
+The grid uses Metal5 and TopMetal1, and the block has no shape on TopMetal2, so
+the chip's TopMetal2 may cross it anywhere. Each rail is fed at six taps, where
+the chip's TopMetal2 straps land on the block's TopMetal1 tap straps, three at
+the north edge and three at the south edge. The tap straps of the routed layout
+are given in the following table.
+
+====  =========  ===========================  =====  =====================================
+Rail  Layer      Strap centres x (um)         Width  Pin shapes at the edges (y, um)
+====  =========  ===========================  =====  =====================================
+VDD   TopMetal1  341.50, 1,050.30, 1,759.10   20 um  0 to 1.64 and 1,438.54 to 1,440.18
+VSS   TopMetal1  366.50, 1,075.30, 1,784.10   20 um  0 to 1.64 and 1,438.54 to 1,440.18
+====  =========  ===========================  =====  =====================================
+
+Each tap strap runs the whole height of the die and is a pin over that length.
+The VDD and VSS straps of a tap stand 5.0 um apart. Between the taps the grid
+has TopMetal1 straps of 5 um at a pitch of 88.6 um, crossed by Metal5 straps of
+1.2 um at a pitch of 18.9 um (3.0 um over the macros). The 5 um straps are pins
+in the abstract as well, but sign-off feeds each rail at the six tap straps
+only, 10 um inside the south and north edges (y 10.00 and 1,430.18). The
+chip's straps must therefore land on the tap straps at those edges.
+
+The static drop limit of the block is 2% per rail at 1.25 times full-load
+power, which is 1.6% (19 mV of 1.2 V) at the power of the workload run. It
+covers the drop in the block's grid from the taps to the cells. The drop in the
+chip's grid up to the taps is the chip's, and it adds to the block's. On the
+layout of run ``route-util3``, at the handed-off full load of 86.38 mW (E,
+section 4), the sign-off's drop check gave 0.469% on VDD (5.62 mV) and 0.452%
+on VSS (run ``power-workloads``). Static drop scales with current, so at 1.25
+times full load it is 0.59% on VDD and 0.57% on VSS, against the block's 2%.
+
+
+4 Workload Power
+================
+
+Power is given for the three testbench runs listed below. Each figure is taken
+from the activity of the simulator's run on the routed netlist over a window
+of that run, at the typical corner, and is split into standard cells and
+macros. The runs represent these workloads:
+
+- ``+test=workload``, a sustained full-width swath (two bands of a dense
+  pattern with all 25 offsets scoring), which is full load.
+- ``+test=idle``, idle between swaths, with all three clocks running and no
+  swath.
+- ``+test=half``, a half-width swath with stripes 2 and 3 off.
+
+The figures of run ``power-workloads`` on the routed layout of run
+``route-util3`` (commit 8b2fc6d) are given in the following table, in mW at
+the typical corner (1.20 V, 25 C). Each window is given in cycles of ``clk``
+at 7.518 ns. The activity source of every run is the value changes of the
+simulator's run of the testbench on the routed netlist, without delays, and
+every pin was annotated from it. Macro figures count each macro clock edge at
+the Liberty energy of the enable state at that edge, and rest on the SRAM
+Liberty's single-value energies, so they and the totals are estimates (E).
+
+============  ================================  ======================  ===========  ===========
+Run           Window                            Standard cells          Macros       Total
+============  ================================  ======================  ===========  ===========
+``workload``  32,784 cycles, live beats 0 to    48.35                   31.20 (E)    79.55 (E)
+              32,767, two bands and their
+              closes
+``idle``      3,999 cycles, idle phase          3.17                    0.01 (E)     3.18 (E)
+``half``      15,505 cycles, live beats 0 to    28.85                   15.90 (E)    44.75 (E)
+              8,175, one band and its close
+============  ================================  ======================  ===========  ===========
+
+Idle standard-cell power is 6.56% of full-load standard-cell power, against a
+limit of 15%, and half-width power with macros is 56.26% of full load, against
+60%. Leakage is 0.012 mW in each run.
+
+The power tool's own macro figure for the workload is 13.16 mW. It weighs each
+clock energy of the Liberty by the product of the enables' duties, while every
+macro's clock gate opens only for an access, so the enables are high at 92% of
+a golden macro's clock edges but for only half the time. The chip should plan
+with the counted figure. The sign-off's power run of the whole workload puts
+the standard cells at 55.19 mW, 6.8 mW above the figure of the table, and
+that difference was not traced. The full load handed off for the supply
+therefore takes the larger cell figure with the counted macros, 86.38 mW (E).
+The sign-off configuration adds the counted macro power to its own power and
+drop checks, so the drop of section 3 is judged at that load.
+
+
+5 Clocks
+========
+
+5.1 Clocks and relations
+------------------------
+
+The block has three clock ports, and the clocks of the constraints carry the
+port names. Their periods are given in the following table.
+
+============  ===================  ==========  ==============
+Clock         Functional           Scan shift  Reset
+============  ===================  ==========  ==============
+``clk``       7.518 ns, 133 MHz    50 ns       ``rst_n``
+``ring_clk``  40 ns, 25 MHz        50 ns       ``ring_rst_n``
+``tap_tck``   50 ns, 20 MHz        50 ns       ``tap_trst_n``
+============  ===================  ==========  ==============
+
+Every clock has a setup uncertainty of 225 ps and a hold uncertainty of 50 ps,
+and cell and net delays are derated by 5% early and late. The three clocks are
+asynchronous to each other and may come from unrelated sources. The
+constraints put each clock in a group of its own with its paths kept, and bound
+every crossing to one core period (7.518 ns, or 50 ns in ``shift``) with no
+clock latency and no hold check. In ``func`` and ``mbist``, ``rst_n`` is
+bounded in the same way to one core period from its port.
+
+5.2 Insertion delay
+-------------------
+
+The insertion delay from each clock port to the register clock pins was
+measured with OpenSTA on the routed layout of run ``signoff-util3`` (commit
+8b2fc6d). Each session read one corner, the parasitics that the sign-off run
+extracted for that corner and the ``func`` constraints. The figure of a
+register is the midpoint of its early and late arrival, as the port budgets
+use it, and clock gates and macros are not counted as registers. The results
+are given in the following table, with the earliest early and the latest late
+arrival beside them (ns).
+
+============  =========  ===============  =====  =====  =====  =====  =====
+Clock         Registers  Corner           Min    Mean   Max    Early  Late
+============  =========  ===============  =====  =====  =====  =====  =====
+``clk``       8,573      slow_1p08V_125C  2.085  2.170  2.497  1.981  2.622
+``clk``       8,573      fast_1p32V_m40C  0.878  0.919  1.020  0.834  1.071
+``ring_clk``  112        slow_1p08V_125C  0.499  0.506  0.511  0.474  0.537
+``ring_clk``  112        fast_1p32V_m40C  0.217  0.224  0.228  0.206  0.239
+``tap_tck``   48         slow_1p08V_125C  0.514  0.534  0.536  0.488  0.563
+``tap_tck``   48         fast_1p32V_m40C  0.233  0.252  0.254  0.221  0.267
+============  =========  ===============  =====  =====  =====  =====  =====
+
+The means equal the clock arrivals that run ``signoff-util3`` reported. Each
+macro is clocked from its own gate, and its ``A_CLK`` was moved up its branch
+after the tree was built, so that the macro is clocked ahead of the registers
+that write it. The arrivals at the clock pins of the 16 macros, measured in
+the same sessions, are given in the following table (ns).
+
+==============  ===============  =====  =====  =====
+Macro pin       Corner           Min    Mean   Max
+==============  ===============  =====  =====  =====
+``A_CLK``       slow_1p08V_125C  1.641  1.889  1.993
+``A_CLK``       fast_1p32V_m40C  0.713  0.807  0.847
+``A_BIST_CLK``  slow_1p08V_125C  1.788  2.242  2.399
+``A_BIST_CLK``  fast_1p32V_m40C  0.769  0.936  1.000
+==============  ===============  =====  =====  =====
+
+5.3 Port budgets
+----------------
+
+The port budgets of the ``func`` and ``mbist`` constraints are given in the
+following table. Each is the maximum external delay of both the inputs and the
+outputs of its interface, and every minimum delay is 0.
+
+====================  ==================================================  ============  ===========
+Interface             Ports                                               Clock         Budget (ns)
+====================  ==================================================  ============  ===========
+Golden stream         ``gold_tdata``, ``gold_tdest``, ``gold_tlast``,     ``clk``       3.0
+                      ``gold_tuser``, ``gold_tvalid``, ``gold_tready``
+Live swath            ``live_tdata``, ``live_tlast``, ``live_tuser``,     ``clk``       4.1
+                      ``live_tvalid``, ``live_tready``
+Defect records        ``defect_tdata``, ``defect_tlast``,                 ``clk``       3.4
+                      ``defect_tvalid``, ``defect_tready``
+Register ring         ``ring_rst_n``, ``ring_sdi``, ``ring_shift``,       ``ring_clk``  16.0
+                      ``ring_capture``, ``ring_update``, ``ring_sdo``
+Test access port      ``tap_trst_n``, ``tap_tms``, ``tap_tdi``,           ``tap_tck``   20.0
+                      ``tap_tdo``
+Scan, chains 0 to 6   ``scan_mode``, ``scan_en``, ``scan_in[6:0]``,       ``clk``       3.007
+                      ``scan_out[6:0]``
+Scan, chain 7         ``scan_in[7]``, ``scan_out[7]``                     ``ring_clk``  16.0
+Core reset            ``rst_n``                                           ``clk``       0.0
+====================  ==================================================  ============  ===========
+
+In ``shift`` every port, ``rst_n`` included, is budgeted at 20 ns (40% of the
+50 ns test period) against its interface's clock. The constraints drive every
+input with ``sg13g2_buf_4`` and load every output with 10 fF. The Liberty views
+leave the driving cell out, so that the chip's own drivers are counted once.
+
+Each budget counts from the mean clock arrival at the registers of its clock,
+which is the mean of section 5.2 (2.170 ns for ``clk`` at the slow corner and
+0.919 ns at the fast corner). Once the tree is built, the constraints refer
+every port delay to the register clock pin nearest that mean at every corner
+(``-reference_pin``), so the budgets follow the tree. The flat constraints of
+the views name the register picked at the slow corner with nominal RC, which
+need not be the one that sign-off picked with its own parasitics. Sign-off holds
+the registers on port paths close to the mean (within 300 ps, or 2% of the
+period), and in run ``signoff-util3`` they were within 0.290 ns of it.
+
+For the chip, an input budget is the time from the clock edge at its launching
+register to the block's input pin, and an output budget is the time from the
+block's output pin to its capturing register, setup included, when those
+registers are clocked together with the block's mean register. The chip's tree
+should therefore reach the ``clk`` port ahead of the chip's registers by the
+mean insertion delay, at each corner. The timing views carry the insertion
+delay in their arcs, so the block needs no clock latency of its own at the top.
+
+
+6 Resets
+========
+
+The block has one active-low reset for each clock. ``rst_n`` is asserted
+asynchronously and released through a two-stage synchronizer on ``clk``, which
+``scan_mode`` bypasses. ``ring_rst_n`` and ``tap_trst_n`` are timed against
+their clocks by recovery and removal checks, so the chip must drive them from
+``ring_clk`` and ``tap_tck`` within the budgets of section 5.3.
+
+A reset of one domain alone returns that domain to its reset state and leaves
+the other two running, so the resets may be released in any order. The block
+is brought up in the following order:
+
+#. Assert all three resets, with the three clocks running before ``rst_n`` is
+   released.
+#. Release ``tap_trst_n``, ``ring_rst_n`` and ``rst_n``. The BIST run bit must
+   be clear when ``rst_n`` is released, or BIST starts again. ``tap_trst_n``
+   clears it.
+#. After ``rst_n`` is released, the configuration is shifted in over the
+   ring and loaded with ``ring_update``, after which ``ring_shift`` and
+   ``ring_capture`` stay low for 8 ``ring_clk`` cycles. A configuration
+   transfer completes only while ``clk`` runs and the core is out of reset.
+#. ``gold_tready`` rises at the third ``clk`` edge after the release at the
+   earliest. The golden stream then starts with row 0 of a swath, and the live
+   swath follows.
+
+What each reset does when it is asserted alone in mid-traffic, and in the first
+cycle after its release, is summarized in the following table. The full
+outcome is stated in section 10.3 (Resets) of the Hawarden-GDC Block
+Specification and in section 5 (Concurrent Requests and Resets) of the
+Hawarden-GDC Interface Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Asserted alone in mid-traffic
+     - First cycle after release
+   * - ``rst_n``
+     - ``gold_tready``, ``live_tready`` and ``defect_tvalid`` fall at once,
+       and the beats, words and records inside the block are lost. The
+       configuration copies return to their reset values, and the sticky
+       errors and the BIST result clear. The macros keep their contents but
+       are not read before they are rewritten. The ring and the TAP run on,
+       and a ring handshake that waits for the core completes after the
+       release.
+     - The ports stay not ready while the synchronizer releases. The next
+       golden packet must be row 0 of a swath, and the configuration must
+       be loaded again over the ring.
+   * - ``ring_rst_n``
+     - The shift register, the request and deferred flags and the ring's
+       synchronizers clear, and a word being shifted is lost. A configuration
+       transfer completes with the unchanged data register or is dropped,
+       never a mixture, and a status capture is dropped. The core, its
+       configuration and the streams are not affected.
+     - Ring commands are taken at the first rising edge of ``ring_clk``. An
+       update waits while the core still holds the acknowledge of a transfer
+       that the reset cut.
+   * - ``tap_trst_n``
+     - The TAP enters Test-Logic-Reset with IDCODE selected, and the BIST run
+       bit clears. A BIST run in progress stops, its result clears and the
+       macros return to functional use with their contents lost. Without a
+       BIST run the core and the ring are not affected.
+     - ``tap_tms`` is taken at the first rising edge of ``tap_tck``.
+
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Scan is full scan with eight chains, stitched by placed location. In
+``shift``, ``scan_mode`` and ``scan_en`` are held at 1 and each chain shifts on
+the clock pin of its own domain at 20 MHz, so the chip must run ``clk`` and
+``ring_clk`` at 20 MHz while it shifts. ``scan_mode`` bypasses the core reset
+synchronizer and holds the macro enables low, and ``scan_en`` is the test
+enable of every clock gate. The chains of the routed netlist of run
+``route-util3`` are given in the following table.
+
+=====  ============  =====  ================  =================
+Chain  Clock         Flops  ``scan_in`` x     ``scan_out`` x
+                            (um)              (um)
+=====  ============  =====  ================  =================
+0      ``clk``       1,225  673.44            675.36
+1      ``clk``       1,225  674.40            676.32
+2      ``clk``       1,225  687.84            699.36
+3      ``clk``       1,225  879.84            1,029.60
+4      ``clk``       1,225  1,032.48          1,028.64
+5      ``clk``       1,225  1,031.52          1,027.68
+6      ``clk``       1,223  1,030.56          1,026.72
+7      ``ring_clk``  112    801.12            918.24
+=====  ============  =====  ================  =================
+
+The chains hold 8,685 flops, which are all the registers of ``clk`` and
+``ring_clk``. The 48 flops of the TAP are not scanned. Data passes from flop to
+flop without inversion. One load of the longest chain takes 1,225 shifts, or
+61.25 us at 20 MHz. Outside ``shift``, ``scan_out`` shows the last flop of each
+chain, and some of those flops have no reset, so the chip must not use
+``scan_out`` in functional operation.
+
+7.2 Memory BIST
+---------------
+
+Memory BIST runs March C- through the BIST ports of all 16 macros at 133 MHz
+on ``clk``, four macros at a time. It is started and read through the TAP on
+``tap_tck``, whose 4-bit instruction register selects IDCODE after a TAP reset
+and BYPASS for any code not listed. The instructions are given in the
+following table.
+
+================  ======  ========  =============================================
+Instruction       Code    Register  Function
+================  ======  ========  =============================================
+``IDCODE``        0001    32 bits   reads 32'h16DC_0001
+``BYPASS``        1111    1 bit     bypass
+``MBIST_CTRL``    1000    1 bit     run bit, captured and updated
+``MBIST_STATUS``  1001    18 bits   result, read only
+================  ======  ========  =============================================
+
+Writing 1 to the run bit starts BIST, and a run takes about 10,300 ``clk``
+cycles (77 us at 133 MHz). ``MBIST_STATUS`` holds ``done`` in bit 0,
+``any_fail`` in bit 1 and the fail bit of macro i in bit 2+i, and the fail
+bits are valid once ``done`` reads 1. Macros 0 to 3 are the line memories of
+lanes 0 to 3, macros 4 to 9 golden half A and macros 10 to 15 golden half B,
+each half in slot order. Writing 0 to the run bit clears the result and
+returns the macros to functional use. The functional ports accept nothing
+while BIST runs, and BIST overwrites every macro, so a core reset must follow
+before the next swath. The register and the macro numbering are specified in
+section 4 (Test Access Port) of the Hawarden-GDC Interface Specification.
+
+7.3 Modes
+---------
+
+Each mode has constraints of its own, and each creates all three clocks. The
+modes are given in the following table, with the worst slack of run
+``signoff-util3`` over all paths (setup at the slow corner, hold at the fast
+corner). The BIST enable is a register of the BIST controller, set by case
+analysis in the constraints and not by a port.
+
+=========  =================  ===================  ====================================  ========  ========
+Mode       View               Clocks               Case analysis                         Setup     Hold
+=========  =================  ===================  ====================================  ========  ========
+``func``   ``gdc_func.sdc``   functional           ``scan_mode`` 0, ``scan_en`` 0,       +0.725    +0.054
+                                                   BIST enable 0
+``shift``  ``gdc_shift.sdc``  all three at 50 ns   ``scan_mode`` 1, ``scan_en`` 1        +4.376    +0.083
+``mbist``  ``gdc_mbist.sdc``  functional           ``scan_mode`` 0, ``scan_en`` 0,       +0.725    +0.054
+                                                   BIST enable 1
+=========  =================  ===================  ====================================  ========  ========
+
+
+8 Known Limits and Open Items
+=============================
+
+The block has these known limits:
+
+- The timing views come from the layout tool's own timer, which differs from
+  the sign-off's timer on two cells. At ``gold_tvalid``, ``gold_tdest[1:0]``
+  and ``live_tvalid`` the views are up to 19 ps optimistic in setup and up to
+  39 ps pessimistic in hold at the slow corner. Every other port agrees within
+  about 6 ps.
+- The views rest on nominal RC, since the kit's extraction rules hold one
+  model. Sign-off times the slow corner at 1.12 and the fast corner at 0.88
+  times that capacitance.
+- Three of the 30 mutants of the sign-off's last mutation check survive the
+  testbench, where 26 must be caught. One of them skips BIST on one golden
+  macro and still reports a pass, which only a fault forced inside the block
+  would show.
+- The sequence of ``+test=reset_tap`` that reaches the column wait of the
+  pending-write queue is tuned to the lane timing of that run. The run fails
+  when the wait is not reached, but a design change that moves the lanes by a
+  cycle would need the sequence tuned again.
+- Power figures come from zero-delay simulation, so glitch power is left out,
+  and the standard-cell figures of the power runs and of the sign-off differ
+  by 6.8 mW, for a cause not found. The larger is handed off.
