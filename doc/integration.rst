@@ -450,10 +450,10 @@ The block has these known limits:
 - The views rest on nominal RC, since the kit's extraction rules hold one
   model. Sign-off times the slow corner at 1.12 and the fast corner at 0.88
   times that capacitance.
-- Three of the 30 mutants of the sign-off's last mutation check survive the
-  testbench, where 26 must be caught. One of them skips BIST on one golden
-  macro and still reports a pass, which only a fault forced inside the block
-  would show.
+- Four of the 30 mutants of the release's sign-off run (``signoff-1.0``)
+  survive the testbench, where 26 must be caught. One of them skips BIST on
+  one golden macro and still reports a pass, which only a fault forced
+  inside the block would show.
 - The sequence of ``+test=reset_tap`` that reaches the column wait of the
   pending-write queue is tuned to the lane timing of that run. The run fails
   when the wait is not reached, but a design change that moves the lanes by a

@@ -63,4 +63,6 @@ Record                   Decision
                          router's timing views kept
 ``power_workloads.rst``  power of the three workloads, counted macro power
                          handed off, window with both band closes
+``release.rst``          release 1.0 from a clean checkout, whole sign-off
+                         and release run pass
 =======================  =======================================================

@@ -1,16 +1,16 @@
 name,figure,value
 gdc,bench_latency_cycles,9
 gdc,bench_row_cycles,512
-gdc,cell_area_um2,995581
+gdc,cell_area_um2,977541
 gdc,core_area_um2,3.01417e+06
 gdc,die_area_um2,3.09005e+06
 gdc,excepted_endpoints,1047
 gdc,exceptions,21
-gdc,hold_slack_ns,0.04357
+gdc,hold_slack_ns,0.05381
 gdc,max_delays_ns,57.518
 gdc,period_ns,7.518
-gdc,power_mw,67.0748
-gdc,setup_slack_ns,0.743412
+gdc,power_mw,86.3823
+gdc,setup_slack_ns,0.724957
 gdc,synth_cells,44902
 gdc,timed_endpoints,56655
-gdc,wire_length_um,3.57271e+06
+gdc,wire_length_um,3.56133e+06

@@ -42,3 +42,5 @@ route-util3,cts,0.869,0.000,0.078,,,1682997
 route-util3,global-route,0.850,0.000,0.073,0,,1683851
 route-util3,final,0.875,0.000,0.065,,0,1683911
 signoff-util3,signoff-partial,0.725,0.000,0.054,,0,1683911
+signoff-1.0,signoff,0.725,0.000,0.054,,0,1683911
+release-1.0,signoff,0.725,0.000,0.054,,0,1683911
