@@ -78,8 +78,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_tap",
-      "+test=ring +stripe2_lag=100 +stripe3_lag=110",
-      "+test=bist +stripe2_lag=120 +stripe3_lag=130"
+      "+test=ring +stripe2_lag=100 +stripe3_lag=160",
+      "+test=bist +stripe2_lag=130 +stripe3_lag=100"
     ]
   },
   "spec": "doc/spec.rst",

@@ -52,7 +52,7 @@ Specification.
        needs a gapless stream.
      - ``+test=worst``, ``+test=uneven`` and ``+test=stalls``, each checking
        its row rate, and ``+test=ring`` and ``+test=bist``, which send
-       stripes 2 and 3 of their last swath 100 to 130 beats late and check
+       stripes 2 and 3 of their last swath 100 to 160 beats late and check
        every record against the model
    * - 3
      - Refinement ends about 12 cycles after a band's last beat, so the

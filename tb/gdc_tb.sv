@@ -440,7 +440,9 @@ module gdc_tb;
   // Each stripe of a swath goes out lag[s] beats later than the interface order puts it. Beats
   // of one stripe keep their order, and ties go to the lower stripe. The looser order only costs
   // rate, but a lag near a whole stripe row stalls the stream, because lanes 0 and 1 may run at
-  // most one row ahead while their full FIFOs hold gold_tready low.
+  // most one row ahead while their full FIFOs hold gold_tready low. The ring run holds stripe 3
+  // furthest back and the BIST run stripe 2, so that each lane of half B is stopped by a full write
+  // queue while both of its pixel stages hold data.
   task automatic lag_stripes(input int swath, input int lag [4]);
     int waiting [4][$];
     int pick;
