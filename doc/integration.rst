@@ -450,10 +450,10 @@ The block has these known limits:
 - The views rest on nominal RC, since the kit's extraction rules hold one
   model. Sign-off times the slow corner at 1.12 and the fast corner at 0.88
   times that capacitance.
-- Four of the 30 mutants of the release's sign-off run (``signoff-1.0``)
-  survive the testbench, where 26 must be caught. One of them skips BIST on
-  one golden macro and still reports a pass, which only a fault forced
-  inside the block would show.
+- Three of the 30 mutants and three of the 20 control mutants of the last
+  mutation run (``function-lag``) survive the testbench, where 26 and 14
+  must be caught. One of them skips BIST on one golden macro and still
+  reports a pass, which only a fault forced inside the block would show.
 - The sequence of ``+test=reset_tap`` that reaches the column wait of the
   pending-write queue is tuned to the lane timing of that run. The run fails
   when the wait is not reached, but a design change that moves the lanes by a
@@ -461,3 +461,8 @@ The block has these known limits:
 - Power figures come from zero-delay simulation, so glitch power is left out,
   and the standard-cell figures of the power runs and of the sign-off differ
   by 6.8 mW, for a cause not found. The larger is handed off.
+- The GDS holds no fill, and the kit's density rules fail on the block
+  alone. Its global densities are 13.6% to 26.9% on Metal1 to Metal5, 16.6%
+  on TopMetal1 and 33.6% on Activ, against minimums of 35% (25% on
+  TopMetal1). The chip's fill must cover the block's area, and the block's
+  timing was signed off without fill.

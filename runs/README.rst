@@ -65,4 +65,6 @@ Record                   Decision
                          handed off, window with both band closes
 ``release.rst``          release 1.0 from a clean checkout, whole sign-off
                          and release run pass
+``mutants_lag.rst``      lag runs that stop each lane of half B on its write
+                         queue, 17 of 20 control mutants caught
 =======================  =======================================================

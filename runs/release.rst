@@ -163,13 +163,59 @@ File                SHA-256 (first 16)  Bytes
 The GDS holds the time at which it was written, so a rebuild gives the same
 layout under another checksum.
 
-5 Not Run
+5 Repeat on a New Build Machine
+===============================
+
+The block was built again on a new build machine from a clean clone of
+commit d8a57df, which differs from the release commit in documents and
+records alone, with an empty build folder (run ``signoff-repeat``, ``make
+signoff THREADS=8``, 59 minutes 51 seconds). The routed DEF was byte for byte
+that of the release (SHA-256 beginning ``789d84b5``), every view but the GDS
+had the checksum of section 4, and the ``runs/signoff.csv`` that the run
+wrote equalled the committed one. The own checks printed the lines of
+section 3, and the sign-off command ended::
+
+    PASS  drc          3 of 3 items passed, 2557 s
+    SIGNOFF PASS gdc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check had nothing to compare, since that clone had no copy of the
+locked limits beside it. The mutation check caught 27 of 30, with mutants 12
+and 31 set aside by rule, and 16 of 20 in control logic.
+
+Four more reads were made once on that checkout:
+
+- ``make check-views`` gave the result of the views record, with the same
+  11 faults at ``gold_tvalid``, ``gold_tdest[1:0]`` and ``live_tvalid``.
+- The kit's antenna deck with no credit given for diodes, the stricter
+  reading, reported no marker on ``gdc.gds`` (18 minutes on one core).
+- The kit's density rules (its ``run_drc.py`` with ``--density_only``)
+  failed, because the block holds no fill. The global densities, measured on
+  the merged shapes of ``gdc.gds``, are given in the following table against
+  the rules' minimum. Eleven to fifteen windows of 800 x 800 um are also
+  under the 25% window minimum on each of Metal2 to Metal5.
+- Run ``function-lag`` ran the design, bench, gate-level, coverage and
+  mutation checks of commit 87f8a31, whose lag runs are given in
+  ``mutants_lag.rst``, on the netlists of this layout.
+
+==========  ==============  ==============
+Layer       Density         Minimum
+==========  ==============  ==============
+Activ       33.56%          35%
+Metal1      26.94%          35%
+Metal2      13.60%          35%
+Metal3      16.96%          35%
+Metal4      16.09%          35%
+Metal5      23.23%          35%
+TopMetal1   16.61%          25%
+TopMetal2   none            25%
+==========  ==============  ==============
+
+6 Not Run
 =========
 
 The release run leaves out the kit's extra DRC rules at this size, which run
-``signoff-1.0`` ran (862 rules against 590). The DRC of both runs notes that
-density was not checked, and the macros were black boxes to DRC and LVS. The integration check of the views (``make
-check-views``) is not part of ``make signoff`` and was run on the working
-build of the same layout, not in the clean checkout. The kit's stricter
-antenna deck without diode credit was not run on this layout. Timing at the
-typical corner is reported by the sign-off but has no target.
+``signoff-1.0`` ran (862 rules against 590). The sign-off's DRC does not check
+density, and the block has no fill (section 5). The macros were black boxes
+to DRC and LVS. The integration check of the views is not part of ``make
+signoff``. Timing at the typical corner is reported by the sign-off but has
+no target.
