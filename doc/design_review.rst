@@ -10,7 +10,8 @@ The architecture was reviewed before design work from the requirements and the
 plan alone. The reviewers worked concrete cases through the plan and recomputed
 its budgets, and every fault they showed was fixed in the plan. A second
 reading of the plan added four cases, and the detailed design found three
-more (rows 15 to 17). Each row of the following table gives a
+more (rows 15 to 17). A reading of the release 1.0 RTL against the
+specifications found rows 18 and 19. Each row of the following table gives a
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Sections cited are those of the Hawarden-GDC Block
 Specification.
@@ -217,6 +218,43 @@ Specification.
        row, and the next row's first beat is not accepted before it
        (section 4.3).
      - Every run that checks records
+   * - 18
+     - After a core reset, a word with thresholds of 40, lane enables 1111,
+       a height of 4 rows and CLEAR 0 is staged, and the status shows CONFIG
+       set. Only an invalid lane enable mask is an error, and a height below
+       8 rows is taken as 8 (sections 7.2 and 7.3). The same word with CLEAR
+       set also leaves CONFIG set, and a real mask error later can no longer
+       be told apart.
+     - serious
+     - The configuration error follows the mask check alone in
+       ``gdc_config``, while a height below 8 is still taken as 8. Release 1.0
+       has the fault, and ``+test=idle`` and ``+test=band_shift`` of release
+       1.1's testbench fail on its RTL and its routed netlist. Release 1.1
+       fixes it by a metal-only ECO of release 1.0.
+     - ``+test=idle``, which after its idle window stages heights of 0, 4, 7
+       and 8 rows with valid masks and invalid masks beside them, each with
+       and without CLEAR, and checks CONFIG after every word.
+       ``+test=band_shift``, whose second and third swaths are staged at 4
+       and 7 rows and must each take 8 golden and live rows, end with
+       ``defect_tlast`` on row 7 and leave CONFIG low, with every record
+       checked against the model.
+   * - 19
+     - The band table of section 5.2 says that the offset of a last band of
+       exactly 32 rows is shown in status. The Hawarden-GDC Interface
+       Specification, section 3.3, gives the offset in use by the compare
+       stage and the best sum of the most recent close. When the shift of a
+       64-row swath changes between its bands, the last band is compared at
+       (+0.50, -0.25) and its own close finds (-0.75, +0.50), so the two texts
+       give different status words.
+     - minor
+     - The interface definition stands, and the RTL and the model follow it.
+       The band table is corrected, and the interface specification states
+       the pairing (section 3.3).
+     - ``+test=band_shift``, which checks the status after its last swath
+       against the offset in use in the last band and the best sum of the
+       last close, and fails when either is taken from the other close. The
+       case generator asserts that the two closes differ in both offset and
+       best sum.
 
 The review also recomputed and found sound the 24-bit accumulators, the write
 rate into a filling macro, the line memory's alternate read and write, the read
