@@ -226,8 +226,16 @@ Bits     Field               Function
 51:38                        zero
 =======  ==================  =======================================================
 
-After a swath, ``OFFSET_X`` and ``OFFSET_Y`` hold the offset of its last band
-until the next swath's first beat, which returns them to 0.
+After a swath, ``OFFSET_X`` and ``OFFSET_Y`` hold the offset at which its last
+band was compared until the next swath's first beat, which returns them to 0.
+That offset was refined from the band before the last. ``BEST_SUM`` holds the
+smallest sum of the swath's last close, which is the last band's own when that
+band has exactly 32 rows. In that case the status pairs the last band's sum
+with the offset refined from the band before it, and the offset refined from
+the last band is not reported.
+
+CONFIG is set by an invalid lane enable mask alone. A height below 8 rows is
+legal, is taken as 8, and never sets CONFIG.
 
 
 4 Test Access Port

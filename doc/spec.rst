@@ -320,10 +320,14 @@ Band 0                               swath's first beat to the close,      appli
 Band b >= 1, 32 rows                 last 16 beats of band b-1 and band    applied to band b+1
                                      b up to its close, exactly 32 rows
 Last band, shorter than 32 rows      no close                              none
-Last band, exactly 32 rows           as band b >= 1                        none (shown in status)
+Last band, exactly 32 rows           as band b >= 1                        none
 ===================================  ====================================  ==========================
 
-Band 0 is compared at offset (0, 0).
+Band 0 is compared at offset (0, 0). The offset refined from the last band of
+a swath is used by no band and is not reported. After a swath, the status word
+therefore pairs the last close's best sum with the offset refined from the band
+before it, which is the offset that the compare stage used for the last band
+(Hawarden-GDC Interface Specification, section 3.3).
 
 5.3 Search and refinement
 -------------------------
@@ -470,8 +474,8 @@ golden packet (section 3.6). LIVE_FRAMING is set when ``live_tlast`` is missing
 from the last beat of a row or present on another beat, or when ``live_tuser``
 is missing from the first beat of a swath or present on another beat. The block
 counts live beats itself and carries on after a framing error. CONFIG is set by
-an invalid lane enable mask. The errors are cleared when a configuration word
-with its clear bit set is staged.
+an invalid lane enable mask alone, and a height below 8 rows is no error. The
+errors are cleared when a configuration word with its clear bit set is staged.
 
 
 8 Clock Gating
@@ -855,3 +859,12 @@ the raw done flag of ``clk`` ahead of the TAP's capture register. After the
 freeze an RTL change needs a reason from a report, a review or a failing test,
 and gets a run record. The outline of section 11.1 was derived on the frozen
 RTL's size and is fixed with it.
+
+The freeze was lifted once after release 1.0, for one change and with one
+fault as its reason. Release 1.0 set CONFIG also when a staged word had a
+height below 8 rows, which section 7.3 does not allow. Release 1.1 drops the
+height term from the CONFIG error's next state in ``gdc_config.sv``. The
+frozen RTL and testbench stay as release 1.0's, so that its layout can be
+built again, and the change and its tests are patches that the build applies
+to a copy of the project. The layout takes the change as a metal-only ECO of
+release 1.0, which keeps every cell of that release in its place.
