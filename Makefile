@@ -22,6 +22,25 @@ NETLISTS   := $(FLOW_BUILD)/netlist
 KEYS       := $(FLOW_BUILD)/keys
 CHECKS     := $(FLOW_BUILD)/checks
 
+# The layout that the views, the own checks and the sign-off read. Release
+# 1.1 is the metal-only ECO of release 1.0 (eco). The full flow of the frozen
+# RTL (base) gives release 1.0's layout
+VARIANT       ?= eco
+FINAL_RESULTS := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/$(VARIANT)
+FINAL_DEF     := $(DEFS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.def
+FINAL_NETLIST := $(NETLISTS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.v
+
+ECO_RESULTS   := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/eco
+ECO_SOURCE    := build/eco/source
+ECO_DESIGN    := build/eco/design.json
+
+# Release 1.0, the start of the ECO
+BASE_COMMIT     := e32edecc1e2597eb30b2567d2e5db84c7671694f
+BASE_DEF_SHA256 := 789d84b582c5a2d3db6693e72ed93a1393a5ee723789966f901f85522747a66b
+BASE_HOME       := build/release-1.0
+BASE_RESULTS    := $(BASE_HOME)/build/flow/results/$(PLATFORM)/$(DESIGN)/base
+BASE_DEF        := $(BASE_HOME)/build/flow/def/6_final.def
+
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -33,10 +52,10 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)"
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final \
-        gds timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad ci-flow early ci \
+        gds base-release eco-source eco-synth fixed-flow eco timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad ci-flow early ci \
         signoff handoff picture clean-flow FORCE
 
-all: final
+all: eco
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -133,6 +152,91 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
+# Release 1.0, rebuilt from its commit
+# ----------------------------------------------------------------------------
+
+# The layout is built again from release 1.0's files in a folder of its own,
+# and must give the released DEF byte for byte
+base-release: $(BASE_HOME)/checked
+
+$(BASE_HOME)/checked:
+	rm -rf $(BASE_HOME)
+	mkdir -p $(BASE_HOME)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_HOME)
+	@echo "release 1.0: layout of commit $(BASE_COMMIT) in $(BASE_HOME)"
+	cd $(BASE_HOME) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) final THREADS=$(THREADS) > build.log 2>&1 \
+	  || { tail -20 $(BASE_HOME)/build.log; exit 1; }
+	echo "$(BASE_DEF_SHA256)  $(BASE_DEF)" | sha256sum --check
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Fixed RTL and testbench of release 1.1
+# ----------------------------------------------------------------------------
+
+# The RTL and the testbench stay frozen as release 1.0's, and the changes of
+# release 1.1 are patches that apply to a copy of the project. The copy's
+# cases are generated again by its patched case generator, and its design
+# file for sign-off names the copy's files
+ECO_PATCHES := eco/config_error.patch eco/height_tests.patch
+ECO_SYNTH   := $(ECO_SOURCE)/build/flow/synth/$(DESIGN).v
+
+# The copy's own make, as for release 1.0
+COPY_MAKE = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(ECO_SOURCE) THREADS=$(THREADS)
+
+$(eval $(call key,eco_source,$(sort $(shell git ls-files rtl tb model tests design.json Makefile flow tools constraints scripts signoff 2>/dev/null)) $(ECO_PATCHES),,))
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(KEYS)/eco_source.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) -i $(CURDIR)/$$patch || exit 1; done
+	cd $(ECO_SOURCE) && python3 model/make_cases.py --out tests/cases > /dev/null
+	python3 scripts/eco_design.py $(ECO_SOURCE) $@
+
+# Synthesis of the fixed RTL, which the ECO's netlist is proved against
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_DESIGN)
+	$(COPY_MAKE) synth
+
+# The full flow of the fixed RTL, built in the copy. It is not the release
+fixed-flow: $(ECO_DESIGN)
+	$(COPY_MAKE) final
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO of release 1.0
+# ----------------------------------------------------------------------------
+
+# The change file finds its cells and pins by query. The ECO keeps every cell
+# of release 1.0 in its place and reroutes only the nets that it touches,
+# and the flow's last step then writes the DEF, netlist, SPEF and GDS
+ECO_CHANGE  := eco/config_error.tcl
+ECO_CHECKS  := $(CHECKS)/eco
+
+$(eval $(call key,eco,$(BASE_HOME)/checked $(BASE_RESULTS)/6_final.odb flow/eco.tcl flow/route_layers.tcl $(ECO_CHANGE) $(SDC_FILES),$(BASE_HOME)/checked,$(TOOL_VERSIONS) $(THREADS) $(ECO_ROUTE_ARGS)))
+
+eco: $(DEFS)/eco/6_final.def $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key
+	@mkdir -p $(ECO_RESULTS) $(ECO_CHECKS)
+	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)
+	$(LAYOUT_ENV) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb SDC=$(FLOW_SDC) CHANGE=$(ECO_CHANGE) \
+	  REPORT=$(CURDIR)/$(ECO_CHECKS)/eco.rpt REPORTS=$(CURDIR)/$(ECO_CHECKS) OUT=$(CURDIR)/$@.new \
+	  ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  $(call layout,flow/eco.tcl,$(ECO_CHECKS)/eco.log) || { tail -20 $(ECO_CHECKS)/eco.log; exit 1; }
+	mv $@.new $@
+	@cat $(ECO_CHECKS)/eco.rpt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# ----------------------------------------------------------------------------
 # Stage timing
 # ----------------------------------------------------------------------------
 
@@ -165,6 +269,14 @@ $(NETLISTS)/%.v: $(RESULTS)/%.odb
 	@mkdir -p $(NETLISTS)
 	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(NETLISTS)/$*.log)
 
+$(DEFS)/eco/%.def: $(ECO_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@ $(call layout,flow/write_def.tcl,$(dir $@)$*.log)
+
+$(NETLISTS)/eco/%.v: $(ECO_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(dir $@)$*.log)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -177,7 +289,7 @@ FLOORPLAN_CHECK = python3 flow/check_floorplan.py \
 check-floorplan-placed: $(DEFS)/3_5_place_dp.def
 	$(FLOORPLAN_CHECK) --legal --ceiling $<
 
-check-floorplan-final: $(DEFS)/6_final.def
+check-floorplan-final: $(FINAL_DEF)
 	$(FLOORPLAN_CHECK) --ceiling $<
 
 # A placed design with one golden macro turned and the golden stream ports
@@ -226,10 +338,12 @@ ci:
 # OWN_CHECKS lists the project's own check targets, which run before the
 # command. The run writes its figures to runs/signoff.csv, which the release
 # run's record check then compares with
-OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
+OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power check-erratum
 
-signoff: final handoff $(OWN_CHECKS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
+SIGNOFF_CONFIG = signoff/$(if $(filter base,$(VARIANT)),$(DESIGN),$(DESIGN)_eco).toml
+
+signoff: $(if $(filter base,$(VARIANT)),synth final,eco-synth eco) handoff $(OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -257,7 +371,7 @@ doc/figures/density.png: $(DEFS)/3_5_place_dp.def flow/density_map.py flow/check
 	magick $(CHECKS)/density.pgm -scale 600% -resize 640x -colors 16 $@
 
 # Metal5 is left out, because its grid straps would cover the signal wires
-doc/figures/layout.png: $(DEFS)/6_final.def flow/picture.tcl
+doc/figures/layout.png: $(FINAL_DEF) flow/picture.tcl
 	$(call picture,$<,$@,Metal2 Metal3 Metal4)
 
 clean-flow:

@@ -43,8 +43,8 @@ $(KEYS)/$(1).key: $(3) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call view_key,handoff_db,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.odb,$(TOOL_VERSIONS)))
-$(eval $(call view_key,handoff_gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.gds))
+$(eval $(call view_key,handoff_db,$(FINAL_RESULTS)/6_final.odb,$(FINAL_RESULTS)/6_final.odb,$(TOOL_VERSIONS)))
+$(eval $(call view_key,handoff_gds,$(FINAL_RESULTS)/6_final.gds,$(FINAL_RESULTS)/6_final.gds))
 $(eval $(call view_key,handoff_lef,$(KEYS)/handoff_db.key flow/handoff_lef.tcl,$(KEYS)/handoff_db.key))
 $(eval $(call view_key,handoff_netlist,$(KEYS)/handoff_db.key flow/handoff_netlist.tcl,$(KEYS)/handoff_db.key))
 
@@ -78,20 +78,20 @@ handoff-sdc:     $(foreach m,$(MODES),$(HANDOFF)/gdc_$(m).sdc)
 # GDS with the SRAM layouts, as the flow merged it
 $(HANDOFF)/gdc.gds: $(KEYS)/handoff_gds.key
 	@mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.gds $@.new
+	cp $(FINAL_RESULTS)/6_final.gds $@.new
 	mv $@.new $@
 
 # Abstract
 $(HANDOFF)/gdc.lef: $(KEYS)/handoff_lef.key
 	@mkdir -p $(HANDOFF_LOGS)
-	ODB=$(CURDIR)/$(RESULTS)/6_final.odb OUT=$(CURDIR)/$@.new \
+	ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb OUT=$(CURDIR)/$@.new \
 	  $(call layout,flow/handoff_lef.tcl,$(HANDOFF_LOGS)/gdc_lef.log)
 	mv $@.new $@
 
 # Netlist
 $(HANDOFF)/gdc.v: $(KEYS)/handoff_netlist.key
 	@mkdir -p $(HANDOFF_LOGS)
-	ODB=$(CURDIR)/$(RESULTS)/6_final.odb OUT=$(CURDIR)/$@.new \
+	ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb OUT=$(CURDIR)/$@.new \
 	  $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/gdc_netlist.log)
 	mv $@.new $@
 
@@ -99,7 +99,7 @@ $(HANDOFF)/gdc.v: $(KEYS)/handoff_netlist.key
 define spef_view
 $(HANDOFF)/gdc_$(1).spef: $(KEYS)/handoff_spef_$(1).key
 	@mkdir -p $(HANDOFF_LOGS)
-	ODB=$(CURDIR)/$(RESULTS)/6_final.odb RULES=$(RC_RULES) RC_INDEX=$(RC_INDEX_$(1)) OUT=$(CURDIR)/$$@.new \
+	ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb RULES=$(RC_RULES) RC_INDEX=$(RC_INDEX_$(1)) OUT=$(CURDIR)/$$@.new \
 	  $$(call layout,flow/handoff_spef.tcl,$(HANDOFF_LOGS)/gdc_$(1)_spef.log)
 	mv $$@.new $$@
 endef
@@ -110,7 +110,7 @@ $(foreach r,$(RC_CORNERS),$(eval $(call spef_view,$(r))))
 define timing_view
 $(HANDOFF)/gdc_$(1).lib: $(KEYS)/handoff_lib_$(1).key
 	@mkdir -p $(HANDOFF_LOGS)
-	LIBS="$(VIEW_LIBS_$(1))" ODB=$(CURDIR)/$(RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
+	LIBS="$(VIEW_LIBS_$(1))" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
 	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_$(1)).spef LIBRARY=gdc_$(1) OUT=$(CURDIR)/$$@.new \
 	  $$(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/gdc_$(1)_lib.log)
 	mv $$@.new $$@
@@ -121,7 +121,7 @@ $(foreach c,$(TIMING_VIEWS),$(eval $(call timing_view,$(c))))
 # Constraints of one mode, written flat at the slow corner
 $(HANDOFF)/gdc_%.sdc: $(KEYS)/handoff_sdc_%.key
 	@mkdir -p $(HANDOFF_LOGS)
-	LIBS="$(VIEW_LIBS_slow)" ODB=$(CURDIR)/$(RESULTS)/6_final.odb SDC=constraints/$*.sdc \
+	LIBS="$(VIEW_LIBS_slow)" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=constraints/$*.sdc \
 	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_slow).spef OUT=$(CURDIR)/$@.new \
 	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/gdc_$*_sdc.log)
 	mv $@.new $@
@@ -130,16 +130,16 @@ $(HANDOFF)/gdc_%.sdc: $(KEYS)/handoff_sdc_%.key
 # Integration check
 # ----------------------------------------------------------------------------
 
-VIEW_CHECK = python3 scripts/check_views.py --views $(HANDOFF) --def $(DEFS)/6_final.def \
+VIEW_CHECK = python3 scripts/check_views.py --views $(HANDOFF) --def $(FINAL_DEF) \
 	--config signoff/$(DESIGN).toml --macro-lefs "$(ADDITIONAL_LEFS)" --rc $(VIEW_RC_slow) \
 	--slow-libs "$(VIEW_LIBS_slow)" --typ-libs "$(VIEW_LIBS_typ)" --fast-libs "$(VIEW_LIBS_fast)"
 
-check-views: handoff $(DEFS)/6_final.def
+check-views: handoff $(FINAL_DEF)
 	$(VIEW_CHECK) --reports $(CHECKS)/views
 
 # An abstract with the golden stream's valid pin moved to the west edge
 # must fail the check
-check-views-bad: $(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v $(DEFS)/6_final.def
+check-views-bad: $(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v $(FINAL_DEF)
 	@mkdir -p $(CHECKS)/views_bad
 	python3 flow/spoil_abstract.py $(HANDOFF)/gdc.lef $(CHECKS)/views_bad/gdc.lef
 	@if $(VIEW_CHECK) --reports $(CHECKS)/views_bad --lef $(CHECKS)/views_bad/gdc.lef --only lef \

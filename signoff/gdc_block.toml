@@ -1,0 +1,95 @@
+# ============================================================================
+# gdc_block.toml  Sign-off settings of both releases of the block
+# ============================================================================
+
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Supply taps
+# ----------------------------------------------------------------------------
+
+# Each rail is fed only where the chip's TopMetal2 straps land: the six tap
+# straps of TopMetal1 at 1/6, 1/2 and 5/6 of the width, each fed 10 um inside
+# the north and the south edge of the die
+[power]
+sources.VDD = [["TopMetal1",  341.50,   10.0], ["TopMetal1", 1050.30,   10.0], ["TopMetal1", 1759.10,   10.0],
+               ["TopMetal1",  341.50, 1430.18], ["TopMetal1", 1050.30, 1430.18], ["TopMetal1", 1759.10, 1430.18]]
+sources.VSS = [["TopMetal1",  366.50,   10.0], ["TopMetal1", 1075.30,   10.0], ["TopMetal1", 1784.10,   10.0],
+               ["TopMetal1",  366.50, 1430.18], ["TopMetal1", 1075.30, 1430.18], ["TopMetal1", 1784.10, 1430.18]]
+
+# Each macro's clock gate opens only for an access, so weighing the Liberty's
+# clock energies by the enables' duties undercounts the macros. The power
+# runs count each clock edge at its enable state, and the difference per
+# instance of each size is added here (workload, typical corner)
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.6637
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.4118
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops get their scan muxes after the floorplan and the chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the core reset is asserted at once and released through the two stages of gdc_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.cfg_req_q", "u_config.cfg_ack_q", "u_ring.sts_req_q", "u_config.sts_ack_q", "u_tap.run_q"]
+reason = "levels of the configuration and status handshakes and of the BIST run flag, each into a gdc_sync of two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done_q"]
+reason = "BIST done level into a gdc_sync of two stages in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.data_q"]
+reason = "the core loads the ring's data register into its staging registers only on the synchronized configuration request, and the ring holds that register while the request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.status_q"]
+reason = "the ring loads the status word only on the synchronized status acknowledge, and the core holds the word until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["lane[*].u_collar.fail_q", "slot[*].u_collar_a.fail_q", "slot[*].u_collar_b.fail_q"]
+reason = "the fail bits are final once BIST is done, and the TAP masks them with the synchronized done flag"
