@@ -12,12 +12,12 @@ POWER_THREADS := 3
 # refinement of that close take about 17 cycles from the beat
 POWER_TAIL := 32
 
-# The routed database by default. An earlier stage needs its own SDC, for
-# example POWER_STAGE=4_cts POWER_SDC=$(RESULTS)/4_cts.sdc
+# The routed database by default. An earlier stage of the full flow needs its
+# own SDC, for example VARIANT=base POWER_STAGE=4_cts POWER_SDC=$(RESULTS)/4_cts.sdc
 POWER_STAGE ?= 6_final
-POWER_ODB    = $(RESULTS)/$(POWER_STAGE).odb
-POWER_SDC   ?= $(RESULTS)/$(POWER_STAGE).sdc
-POWER_SPEF   = $(wildcard $(RESULTS)/$(POWER_STAGE).spef)
+POWER_ODB    = $(FINAL_RESULTS)/$(POWER_STAGE).odb
+POWER_SDC   ?= $(FINAL_RESULTS)/$(POWER_STAGE).sdc
+POWER_SPEF   = $(wildcard $(FINAL_RESULTS)/$(POWER_STAGE).spef)
 
 POWER_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 SIM_EXE     := $(shell command -v poppy)
-SIM_NETLIST ?= build/flow/netlist/6_final.v
+SIM_NETLIST ?= $(FINAL_NETLIST)
 SIM_DIR     := build/ownsim
 SIM_THREADS := 2
 SIM_TIMEOUT := 1800
@@ -151,3 +151,41 @@ check-bist-bad: $(SIM_NETLIST) | $(SIM_DIR)
 	missing=$$?; \
 	grep -s -h -m 1 "fail bits" $(SIM_DIR)/bist_bad_unexpected.log $(SIM_DIR)/bist_bad_missing.log; \
 	$(call sim_verdict,$@,[ $$unexpected -ne 0 ] && [ $$missing -ne 0 ] && grep -q "fail bits 0200$(comma) expected 0000" $(SIM_DIR)/bist_bad_unexpected.log && grep -q "fail bits 0000$(comma) expected 0200" $(SIM_DIR)/bist_bad_missing.log,unexpected and missing fail bits caught)
+
+# ----------------------------------------------------------------------------
+# Release 1.0 erratum
+# ----------------------------------------------------------------------------
+
+# The idle and band_shift runs of release 1.1's testbench must fail on
+# CONFIG on release 1.0's RTL and routed netlist, and pass on the fixed RTL
+# and on the netlist of the ECO
+ERRATUM_RUNS   := idle band_shift
+ERRATUM_FLAGS  := --timescale 1ns/1ps +define+FUNCTIONAL -nospecify --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+ERRATUM_SOURCE  = release_rtl:$(BASE_HOME)/rtl/*.sv release_netlist:$(BASE_RESULTS)/6_final.v \
+                  fixed_rtl:$(ECO_SOURCE)/rtl/*.sv eco_netlist:$(SIM_NETLIST)
+
+.PHONY: check-erratum
+
+check-erratum: $(BASE_HOME)/checked $(ECO_DESIGN) $(SIM_NETLIST) | $(SIM_DIR)
+	@test -x "$(SIM_EXE)"
+	@rm -f $(SIM_DIR)/$@.txt
+	@start=$$(date +%s); \
+	failed=0; \
+	for entry in $(ERRATUM_SOURCE); do \
+	  name=$${entry%%:*}; \
+	  for run in $(ERRATUM_RUNS); do \
+	    log=$(SIM_DIR)/erratum_$${name}_$$run.log; \
+	    timeout $(SIM_TIMEOUT) $(SIM_EXE) sim $(ERRATUM_FLAGS) $(SIM_MODELS) $${entry#*:} $(ECO_SOURCE)/tb/gdc_tb.sv \
+	      --top gdc_tb +test=$$run +cases=$(ECO_SOURCE)/tests/cases/ > $$log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -s -m 1 -o "^BENCH [A-Z]*.*" $$log); \
+	    configs=$$(grep -s -c "^ERROR.*CONFIG 1 after\|configuration error flag set" $$log); \
+	    echo "$$name $$run: exit $$status, $${verdict:-no verdict}, $$configs CONFIG errors"; \
+	    grep -s -m 2 "^ERROR" $$log | sed 's/^/    /'; \
+	    case $$name in \
+	      release_*) [ $$configs -gt 0 ] && echo "$$verdict" | grep -q "^BENCH FAIL" || failed=1 ;; \
+	      *) [ $$status -eq 0 ] && echo "$$verdict" | grep -q "^BENCH PASS" || failed=1 ;; \
+	    esac; \
+	  done; \
+	done; \
+	$(call sim_verdict,$@,[ $$failed -eq 0 ],idle and band_shift fail on CONFIG on release 1.0 and pass on the fixed RTL and the ECO)

@@ -38,3 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A layout script of our own: $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Antenna cures of the ECO's detailed route by metal bridges only, so that
+# the router adds no cell to release 1.0's base layers
+ECO_ROUTE_ARGS := -bridge_antennas
