@@ -351,12 +351,12 @@ signoff: $(if $(filter base,$(VARIANT)),synth final,eco-synth eco) handoff $(OWN
 
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
-picture: doc/figures/placement.png doc/figures/layout.png doc/figures/density.png
+picture: doc/figures/placement.png doc/figures/layout.png doc/figures/density.png doc/figures/eco.png
 
-# $(call picture,DEF,IMAGE,LAYERS)
+# $(call picture,DEF,IMAGE,LAYERS[,AREA])
 define picture
 	@mkdir -p $(dir $(2)) $(CHECKS)
-	QT_QPA_PLATFORM=offscreen DEF=$(CURDIR)/$(1) IMAGE=$(CURDIR)/$(2) LAYERS="$(3)" LEFS="$(PICTURE_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(if $(4),AREA="$(4)") DEF=$(CURDIR)/$(1) IMAGE=$(CURDIR)/$(2) LAYERS="$(3)" LEFS="$(PICTURE_LEFS)" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS)/$(notdir $(2)).log 2>&1
 	magick $(2) -colors 16 $(2)
 endef
@@ -373,6 +373,11 @@ doc/figures/density.png: $(DEFS)/3_5_place_dp.def flow/density_map.py flow/check
 # Metal5 is left out, because its grid straps would cover the signal wires
 doc/figures/layout.png: $(FINAL_DEF) flow/picture.tcl
 	$(call picture,$<,$@,Metal2 Metal3 Metal4)
+
+# The nets that the ECO touched, alone, in the part of the die that they span
+doc/figures/eco.png: $(DEFS)/eco/6_final.def flow/eco_nets.py flow/picture.tcl
+	python3 flow/eco_nets.py $< $(ECO_CHECKS)/eco_nets.def $(ECO_CHECKS)/touched_nets.txt --area $(ECO_CHECKS)/eco_area.txt
+	$(call picture,$(ECO_CHECKS)/eco_nets.def,$@,Metal2 Metal3 Metal4,$$(cat $(ECO_CHECKS)/eco_area.txt))
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

@@ -276,5 +276,9 @@ check_antennas -report_file $env(REPORTS)/eco_antennas.log
 eco_wires after
 eco_timing after
 
+set nets [open $env(REPORTS)/touched_nets.txt w]
+puts $nets [join $::eco_touched "\n"]
+close $nets
+
 close $report
 write_db $env(OUT)

@@ -14,4 +14,9 @@ foreach layer $env(LAYERS) {
   lappend display -display_option [list Layers/$layer true]
 }
 
+# A part of the die where AREA gives its corners in um
+if {[info exists env(AREA)]} {
+  lappend display -area $env(AREA)
+}
+
 save_image -width 640 {*}$display $env(IMAGE)
