@@ -381,6 +381,7 @@ doc/figures/eco.png: $(DEFS)/eco/6_final.def flow/eco_nets.py flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
-	       $(FLOW_BUILD)/synth $(DEFS) $(NETLISTS) $(KEYS) $(CHECKS) $(FLOW_BUILD)/equiv
+	       $(FLOW_BUILD)/synth $(DEFS) $(NETLISTS) $(KEYS) $(CHECKS) $(FLOW_BUILD)/equiv \
+	       $(BASE_HOME) build/eco
 
 FORCE:

@@ -131,7 +131,7 @@ $(HANDOFF)/gdc_%.sdc: $(KEYS)/handoff_sdc_%.key
 # ----------------------------------------------------------------------------
 
 VIEW_CHECK = python3 scripts/check_views.py --views $(HANDOFF) --def $(FINAL_DEF) \
-	--config signoff/$(DESIGN).toml --macro-lefs "$(ADDITIONAL_LEFS)" --rc $(VIEW_RC_slow) \
+	--config signoff/$(DESIGN)_block.toml --macro-lefs "$(ADDITIONAL_LEFS)" --rc $(VIEW_RC_slow) \
 	--slow-libs "$(VIEW_LIBS_slow)" --typ-libs "$(VIEW_LIBS_typ)" --fast-libs "$(VIEW_LIBS_fast)"
 
 check-views: handoff $(FINAL_DEF)
