@@ -11,7 +11,10 @@ in IHP SG13G2. The die measures 2,145.60 x 1,440.18 um and holds the standard
 cells and 16 SRAM macros. Its signal pins lie on Metal2 and Metal3 at the die
 edge, its supply enters on TopMetal1 at six taps for each rail, and TopMetal2
 is left to the chip. Positions and timing below come from the routed layout of
-commit 8b2fc6d (run ``route-util3`` and its sign-off run ``signoff-util3``).
+commit 8b2fc6d (run ``route-util3`` and its sign-off run ``signoff-util3``),
+which is release 1.0's layout. Release 1.1 changes two nets of it (section 8),
+and its pins, outline, abstract and timing figures of sections 2 to 7 are
+those of release 1.0.
 
 
 1 Views
@@ -437,7 +440,41 @@ Mode       View               Clocks               Case analysis                
 =========  =================  ===================  ====================================  ========  ========
 
 
-8 Known Limits and Open Items
+8 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with one functional fix, made as a metal-only ECO.
+In release 1.0, a staged configuration word with a height below 8 rows sets
+the sticky CONFIG error (status bit 36), although the word is legal. The
+block takes the height as 8 rows, and the swath, its records and the other
+status fields are correct. A CLEAR in the same word does not clear the flag,
+because the word sets it again, and a real lane mask error staged later
+cannot be told apart. On release 1.0, a height of 8 must be staged in place
+of any smaller height, which gives the same swath.
+
+In release 1.1, CONFIG is set by an invalid lane mask alone. Every cell of
+release 1.0 is in its place, the base layers, pins, pin order and outline are
+unchanged, and the input pin that took the height term now joins a tie-low
+net. Two nets were rerouted. The views of release 1.1 are compared with
+release 1.0's in the following table, by the first 16 digits of their SHA-256
+checksums.
+
+==================  ==================  ==================  ====================================
+File                Release 1.0         Release 1.1         Change
+==================  ==================  ==================  ====================================
+``gdc.gds``         4b6e945d566bf10b    346b94b62378ad58    two nets, and the time of writing
+``gdc.lef``         9b2d49c8c01a07f0    9b2d49c8c01a07f0    unchanged
+``gdc.v``           d6c11aa70f62024b    98ad2718c8422556    one pin on another net
+``gdc_nom.spef``    7963e1557ec286cb    b53d0564d15c8ace    two nets and their coupling
+``gdc_slow.lib``    2d5cb8e2a3cd5891    33af5323fcdc9263    delays by 0.01 ps at most
+``gdc_typ.lib``     cd9db4ace85f2a57    e70348572fbe7908    delays by 0.01 ps at most
+``gdc_fast.lib``    971eb2c3ae4b0ab9    5fc456f4b0e34687    delays by 0.01 ps at most
+``gdc_func.sdc``    700d5f946946d610    45a4a5d995706eeb    reference register of the budgets
+``gdc_shift.sdc``   50826051ce468608    34fabe47c710762a    reference register of the budgets
+``gdc_mbist.sdc``   922b95a586044dc0    922b95a586044dc0    unchanged
+==================  ==================  ==================  ====================================
+
+9 Known Limits and Open Items
 =============================
 
 The block has these known limits:
@@ -450,9 +487,9 @@ The block has these known limits:
 - The views rest on nominal RC, since the kit's extraction rules hold one
   model. Sign-off times the slow corner at 1.12 and the fast corner at 0.88
   times that capacitance.
-- Three of the 30 mutants and three of the 20 control mutants of the last
-  mutation run (``function-lag``) survive the testbench, where 26 and 14
-  must be caught. One of them skips BIST on one golden macro and still
+- Three of the 30 mutants and three of the 20 control mutants of release
+  1.1's sign-off run (``signoff-1.1``) survive the testbench, where 26 and 14
+  must be caught, the same as in run ``function-lag``. One of them skips BIST on one golden macro and still
   reports a pass, which only a fault forced inside the block would show.
 - The sequence of ``+test=reset_tap`` that reaches the column wait of the
   pending-write queue is tuned to the lane timing of that run. The run fails

@@ -67,4 +67,6 @@ Record                   Decision
                          and release run pass
 ``mutants_lag.rst``      lag runs that stop each lane of half B on its write
                          queue, 17 of 20 control mutants caught
+``release_1_1.rst``      release 1.1, the CONFIG fix as a metal-only ECO of
+                         release 1.0, whole sign-off and release run pass
 =======================  =======================================================

@@ -14,3 +14,18 @@ gdc,setup_slack_ns,0.724957
 gdc,synth_cells,44902
 gdc,timed_endpoints,56655
 gdc,wire_length_um,3.56133e+06
+gdc_eco,bench_latency_cycles,9
+gdc_eco,bench_row_cycles,512
+gdc_eco,cell_area_um2,977541
+gdc_eco,core_area_um2,3.01417e+06
+gdc_eco,die_area_um2,3.09005e+06
+gdc_eco,excepted_endpoints,1047
+gdc_eco,exceptions,21
+gdc_eco,hold_slack_ns,0.053812
+gdc_eco,max_delays_ns,57.518
+gdc_eco,period_ns,7.518
+gdc_eco,power_mw,86.3823
+gdc_eco,setup_slack_ns,0.724957
+gdc_eco,synth_cells,45069
+gdc_eco,timed_endpoints,56655
+gdc_eco,wire_length_um,3.56152e+06

@@ -45,3 +45,5 @@ signoff-util3,signoff-partial,0.725,0.000,0.054,,0,1683911
 signoff-1.0,signoff,0.725,0.000,0.054,,0,1683911
 release-1.0,signoff,0.725,0.000,0.054,,0,1683911
 signoff-repeat,signoff,0.725,0.000,0.054,,0,1683911
+signoff-1.1,signoff,0.725,0.000,0.054,,0,1683911
+release-1.1,signoff,0.725,0.000,0.054,,0,1683911
