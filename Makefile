@@ -29,11 +29,14 @@ FINAL_RESULTS := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/$(VARIANT)
 FINAL_DEF     := $(DEFS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.def
 FINAL_NETLIST := $(NETLISTS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.v
 
-# Release 1.1, the start that release 2.0's sign-off compares with
-RELEASE_COMMIT     := 9a2680a2a9cace954f945038c367ee73ecad03fe
-RELEASE_DEF_SHA256 := d457576cf9f7a4fac0fa53840f11f8b72f2fb757eff0eadc827e9760404b5e4a
-RELEASE_HOME       := build/release-1.1
-RELEASE_DEF        := $(RELEASE_HOME)/build/flow/def/eco/6_final.def
+# Release 2.0, the start that release 3.0's sign-off compares with: its
+# outline and abstract must stay
+RELEASE_NAME       := release-2.0
+RELEASE_COMMIT     := 405879894e3f7622d05299457df8573ddb36774f
+RELEASE_DEF_SHA256 := 415d5bed7e84a30cc3859a0d4018bc75b54e41fbf448c5e6ce7fbf7b71701e0c
+RELEASE_HOME       := build/$(RELEASE_NAME)
+RELEASE_DEF        := $(RELEASE_HOME)/build/flow/def/6_final.def
+RELEASE_LOG        := $(CURDIR)/$(RELEASE_HOME)/build.log
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -46,7 +49,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)"
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final \
-        gds release-1.1 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad ci-flow early ci \
+        gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad ci-flow early ci \
         signoff handoff pin-table picture clean-flow FORCE
 
 all: final
@@ -64,7 +67,7 @@ $(KEYS)/$(1).key: $(3) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call key,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,,$(TOOL_VERSIONS) $(THREADS) $(SRAMS)))
+$(eval $(call key,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,,$(TOOL_VERSIONS) $(THREADS) $(SRAMS) $(GDC_CLK_PERIOD)))
 $(eval $(call key,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/tracks.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl,$(NETLIST),$(TOOL_VERSIONS)))
 $(eval $(call key,global_place,$(KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/spares.tcl flow/ties.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call key,detail_place,$(KEYS)/global_place.key flow/config.mk,$(RESULTS)/3_3_place_gp.odb))
@@ -146,28 +149,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
-# Release 1.1, rebuilt from its commit
+# Release 2.0, rebuilt from its commit
 # ----------------------------------------------------------------------------
 
-# The layout is built again from release 1.1's files in a folder of its own,
-# which in turn rebuilds release 1.0 from its commit, and must give the
-# released DEF byte for byte. The folder lies outside the checkout, so its
-# make is pointed at the repository to read release 1.0's commit
-release-1.1: $(RELEASE_HOME)/checked
+# The layout is built again from release 2.0's files in a folder of its own
+# and must give the released DEF byte for byte. Release 2.0's own Makefile
+# still rebuilds release 1.1 (make release-1.1 there)
+release-2.0: $(RELEASE_HOME)/checked
 
 # The release's make starts from the machine's environment alone, because
-# this Makefile exports the layout settings of release 2.0, such as its
-# placement hooks, which the release's own settings do not all replace
+# this Makefile exports the layout settings of release 3.0, such as its
+# placement hooks and the grade's clock, which the release's own settings do
+# not all replace. A failed build or checksum prints the end of the release's
+# own log, by its full path
 RELEASE_ENV = $(foreach v,PATH HOME LANG PDK_ROOT FLOW_HOME PYTHON_EXE,$(if $($(v)),$(v)="$($(v))"))
 
 $(RELEASE_HOME)/checked:
 	rm -rf $(RELEASE_HOME)
 	mkdir -p $(RELEASE_HOME)
 	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_HOME)
-	@echo "release 1.1: layout of commit $(RELEASE_COMMIT) in $(RELEASE_HOME)"
-	cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) GIT_DIR=$(CURDIR)/.git $(MAKE) eco THREADS=$(THREADS) > build.log 2>&1 \
-	  || { tail -20 $(RELEASE_HOME)/build.log; exit 1; }
-	echo "$(RELEASE_DEF_SHA256)  $(RELEASE_DEF)" | sha256sum --check
+	@echo "$(RELEASE_NAME): layout of commit $(RELEASE_COMMIT) in $(RELEASE_HOME), log $(RELEASE_LOG)"
+	@cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) final THREADS=$(THREADS) > $(RELEASE_LOG) 2>&1 \
+	  || { tail -30 $(RELEASE_LOG); echo "$(RELEASE_NAME): the build failed, log $(RELEASE_LOG)"; exit 1; }
+	@echo "$(RELEASE_DEF_SHA256)  $(RELEASE_DEF)" | sha256sum --check \
+	  || { tail -30 $(RELEASE_LOG); echo "$(RELEASE_NAME): the DEF differs from the release's, log $(RELEASE_LOG)"; exit 1; }
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -310,9 +315,11 @@ ci-flow: $(DEFS)/3_3_place_gp.def
 	python3 flow/check_reports.py $(CHECKS)/ci
 	$(FLOORPLAN_CHECK) $<
 
-# Constraints of every mode against the specification's limits, and taps
+# Constraints of every mode against each grade's limits, and taps. Each
+# configuration sets the grade's clock, so the flow's own is not passed on
 early: $(DEFS)/3_5_place_dp.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	env -u GDC_CLK_PERIOD signoff run signoff/$(DESIGN).toml --early $<
+	env -u GDC_CLK_PERIOD signoff run signoff/$(DESIGN)_160.toml --early $<
 
 ci:
 	bash scripts/ci.sh
@@ -327,7 +334,7 @@ ci:
 # run's record check then compares with
 OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
 
-signoff: synth final release-1.1 handoff $(OWN_CHECKS)
+signoff: synth final release-2.0 handoff $(OWN_CHECKS)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period  7.518
+# The core clock follows the speed grade: GDC_CLK_PERIOD gives it (6.250 ns
+# for the 160 MHz grade) and the 133 MHz grade's 7.518 ns stands without it
+if {[info exists ::env(GDC_CLK_PERIOD)]} {
+  set clk_period $::env(GDC_CLK_PERIOD)
+} else {
+  set clk_period 7.518
+}
 set ring_period 40.0
 set tap_period  50.0
 

@@ -31,6 +31,10 @@ export CORNERS = slow fast
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The layout is closed at the 160 MHz grade's core clock and signed off at
+# both grades, so synthesis and every repair read the constraints at 6.250 ns
+export GDC_CLK_PERIOD = 6.250
+
 # The netlist comes from the synthesis step of the root Makefile
 export SYNTH_NETLIST_FILES ?= $(ROOT_DIR)/build/flow/synth/gdc.v
 export SDC_FILE             = $(ROOT_DIR)/constraints/func.sdc

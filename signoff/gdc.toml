@@ -1,5 +1,5 @@
 # ============================================================================
-# gdc.toml  Sign-off configuration of release 2.0
+# gdc.toml  Sign-off configuration of the 133 MHz speed grade
 # ============================================================================
 
 include = ["signoff/gdc.limits.toml", "signoff/gdc_block.toml"]
@@ -9,19 +9,52 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
+# Both speed grades judge the same built files: one layout serves both
 [files]
 synth = "build/flow/synth/gdc.v"
 def   = "build/flow/def/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/gdc/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.1 as the start
+# Modes
 # ----------------------------------------------------------------------------
 
-# Release 2.0 is a new layout of the corrected RTL with a new pin plan, so
-# only the die and core outline of release 1.1, rebuilt from its commit and
-# checked against its checksum, must stay
+# The functional and BIST modes take the grade's core clock period through
+# GDC_CLK_PERIOD. Shift runs every clock at 50 ns in both grades
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { GDC_CLK_PERIOD = "7.518" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+vars = { GDC_CLK_PERIOD = "7.518" }
+
+# ----------------------------------------------------------------------------
+# Power at the grade's clock
+# ----------------------------------------------------------------------------
+
+# Each macro's clock gate opens only for an access, so weighing the Liberty's
+# clock energies by the enables' duties undercounts the macros. The power
+# runs count each clock edge at its enable state, and the difference per
+# instance of each size is added here (workload at 7.518 ns, typical corner)
+[power]
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.6637
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.4118
+
+# ----------------------------------------------------------------------------
+# Release 2.0 as the start
+# ----------------------------------------------------------------------------
+
+# Release 3.0 is a new layout of release 2.0's RTL for two speed grades. The
+# outline and the pins with their order, the chip's abstract, must stay as
+# release 2.0, rebuilt from its commit and checked against its checksum
 [frozen]
-start  = "build/release-1.1/build/flow/def/eco/6_final.def"
-keep   = ["outline"]
-reason = "release 2.0 keeps the outline of release 1.1 for the chip's floorplan"
+start  = "build/release-2.0/build/flow/def/6_final.def"
+keep   = ["outline", "pins", "pin_order"]
+reason = "release 3.0 keeps release 2.0's outline and abstract for the chip's floorplan"

@@ -1,24 +1,8 @@
 # ============================================================================
-# gdc_block.toml  Sign-off settings of both releases of the block
+# gdc_block.toml  Sign-off settings that both speed grades share
 # ============================================================================
 
 patience = 3
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
 
 # ----------------------------------------------------------------------------
 # Supply taps
@@ -32,13 +16,6 @@ sources.VDD = [["TopMetal1",  341.50,   10.0], ["TopMetal1", 1050.30,   10.0], [
                ["TopMetal1",  341.50, 1430.18], ["TopMetal1", 1050.30, 1430.18], ["TopMetal1", 1759.10, 1430.18]]
 sources.VSS = [["TopMetal1",  366.50,   10.0], ["TopMetal1", 1075.30,   10.0], ["TopMetal1", 1784.10,   10.0],
                ["TopMetal1",  366.50, 1430.18], ["TopMetal1", 1075.30, 1430.18], ["TopMetal1", 1784.10, 1430.18]]
-
-# Each macro's clock gate opens only for an access, so weighing the Liberty's
-# clock energies by the enables' duties undercounts the macros. The power
-# runs count each clock edge at its enable state, and the difference per
-# instance of each size is added here (workload, typical corner)
-macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.6637
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.4118
 
 # ----------------------------------------------------------------------------
 # Scan
