@@ -19,6 +19,10 @@ foreach lib $env(SLOW_LIBS) {
 read_db $env(ODB)
 read_sdc $env(SDC)
 
+# The functional constraints keep the clocks ideal until the flow marks the
+# tree built, and an ideal clock would give every clock pin a zero slew
+set_propagated_clock [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -49,6 +53,7 @@ puts $out [format "%-11s %s" run $env(RUN)]
 puts $out [format "%-11s %s" database [file tail $env(ODB)]]
 puts $out [format "%-11s %s" parasitics $parasitics]
 puts $out [format "%-11s %s" corner typ]
+puts $out [format "%-11s %s" constraints $env(SDC)]
 foreach lib $env(TYP_LIBS) {
   puts $out [format "%-11s %s" library [file normalize $lib]]
 }

@@ -153,6 +153,7 @@ def read_report(path):
         "database": header["database"],
         "parasitics": header["parasitics"],
         "corner": header["corner"],
+        "clock_ns": clock_ns,
         "activity": header["activity"],
         "cycles": cycles,
         "rows": rows,
@@ -384,6 +385,21 @@ def write_table(path, reports):
         raise ReportError(f"{path}: cannot be written ({error.strerror})")
 
 
+# Each macro of one run with its power over the window: counted clock edges
+# plus the rest of the macro, and the router's own figure
+def write_macro_table(path, report):
+    lines = ["run,clock_ns,cycles,instance,cell,counted_mw,router_mw,at_rest_mw"]
+    for row in sorted(report["macro_power"], key=lambda row: row["instance"]):
+        lines.append(f"{report['run']},{report['clock_ns']},{report['cycles']},{row['instance']},{row['cell']},"
+                     f"{1e3 * (row['at_rest'] + row['counted']):.6f},"
+                     f"{1e3 * report['macro_rows'][row['instance']]:.6f},{1e3 * row['at_rest']:.6f}")
+    try:
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    except OSError as error:
+        raise ReportError(f"{path}: cannot be written ({error.strerror})")
+
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -392,6 +408,8 @@ def main():
     parser = argparse.ArgumentParser(description="Power of the three workloads and their ratios.")
     parser.add_argument("reports", nargs=3, metavar="REPORT", help="reports of the workload, idle and half runs, in that order")
     parser.add_argument("--table", metavar="CSV", help="table of the figures to write")
+    parser.add_argument("--macro-table", metavar="CSV", help="table of the workload's macros to write")
+    parser.add_argument("--clock-ns", type=float, metavar="NS", help="core clock period of the speed grade")
     arguments = parser.parse_args()
 
     try:
@@ -415,13 +433,19 @@ def main():
             problems.append(f"{report['path']}: {report['annotated_pct']:.1f}% of pins annotated, under {MIN_ANNOTATED_PCT:.0f}%")
         if expected in SWATH_RUNS and (report["bands"] == 0 or report["closes"] != report["bands"]):
             problems.append(f"{report['path']}: the window holds {report['closes']} of {report['bands']} band closes")
-    for key in ("database", "parasitics", "corner"):
-        values = {report[key] for report in reports}
+    for key in ("database", "parasitics", "corner", "clock_ns"):
+        values = {str(report[key]) for report in reports}
         if len(values) != 1:
             problems.append(f"the reports differ in {key}: {', '.join(sorted(values))}")
+    if arguments.clock_ns is not None:
+        for report in reports:
+            if abs(report["clock_ns"] - arguments.clock_ns) > 1e-3 * arguments.clock_ns:
+                problems.append(f"{report['path']}: core clock {report['clock_ns']:.3f} ns, "
+                                f"not the grade's {arguments.clock_ns:.3f} ns")
 
     workload, idle, half = reports
-    print(f"database {workload['database']}, parasitics {workload['parasitics']}, corner {workload['corner']}")
+    print(f"database {workload['database']}, parasitics {workload['parasitics']}, corner {workload['corner']}, "
+          f"core clock {workload['clock_ns']:.3f} ns")
     print()
     print_runs(reports)
     print_macros(workload)
@@ -454,6 +478,12 @@ def main():
         try:
             write_table(arguments.table, reports)
             print(f"table {arguments.table}")
+        except ReportError as error:
+            problems.append(str(error))
+    if arguments.macro_table:
+        try:
+            write_macro_table(arguments.macro_table, workload)
+            print(f"macro table {arguments.macro_table}")
         except ReportError as error:
             problems.append(str(error))
 
