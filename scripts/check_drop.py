@@ -29,7 +29,7 @@ def main():
 
     checks = report.get("checks", {})
     power = {item.get("name"): item.get("text", "") for item in checks.get("power", {}).get("items", [])}
-    total = re.match(r"^([\d.]+) mW on the run ([^,\s]+)", power.get("total", ""))
+    total = re.match(r"^([\d.]+) mW on the run ([^,]+)", power.get("total", ""))
     if total:
         print(f"power {total.group(1)} mW on the run {total.group(2)}, {LOAD_SCALE:g} times: "
               f"{LOAD_SCALE * float(total.group(1)):.2f} mW")

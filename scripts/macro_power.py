@@ -55,7 +55,7 @@ def read_signoff(folder, clock_ns):
         raise InputError(f"{report_path}: no passed power check")
     items = {item.get("name"): item.get("text", "") for item in power.get("items", [])}
 
-    total = re.match(r"^([\d.]+) mW on the run ([^,\s]+), mode ([^,\s]+), corner (\S+)", items.get("total", ""))
+    total = re.match(r"^([\d.]+) mW on the run (.+?), mode ([^,\s]+), corner (\S+)", items.get("total", ""))
     if not total:
         raise InputError(f"{report_path}: power total '{items.get('total')}' unreadable")
     if "workload" not in total.group(2) or not total.group(4).startswith("typ"):
