@@ -30,7 +30,8 @@ File                           Corner                       Content             
                                                             pins and an obstruction over
                                                             Metal1 to TopMetal1
 ``gdc_slow.lib``               slow_1p08V_125C,             timing model of ``func``, with   ``make handoff-lib``
-                               nominal RC                   the tree's latency in its arcs
+                               nominal RC                   the tree's latency in its arcs,
+                                                            for both grades
 ``gdc_typ.lib``                typ_1p20V_25C,               as ``gdc_slow.lib``              ``make handoff-lib``
                                nominal RC
 ``gdc_fast.lib``               fast_1p32V_m40C (macros      as ``gdc_slow.lib``              ``make handoff-lib``
@@ -39,9 +40,13 @@ File                           Corner                       Content             
 ``gdc.v``                      any                          routed netlist                   ``make handoff-netlist``
 ``gdc_nom.spef``               nominal RC only (model 0     parasitics of every routed net,  ``make handoff-spef``
                                of the platform's rules)     the one SPEF of every view
-``gdc_func.sdc``,              slow_1p08V_125C,             constraints of each mode,        ``make handoff-sdc``
-``gdc_shift.sdc``,             nominal RC                   written flat, with the port
-``gdc_mbist.sdc``                                           reference pins of that corner
+``gdc_func_133.sdc``,          slow_1p08V_125C,             constraints of ``func`` and      ``make handoff-sdc``
+``gdc_func_160.sdc``,          nominal RC                   ``mbist`` at each grade's core
+``gdc_mbist_133.sdc``,                                      clock (7.518 and 6.250 ns),
+``gdc_mbist_160.sdc``                                       written flat, with the port
+                                                            reference pins of that corner
+``gdc_shift.sdc``              slow_1p08V_125C,             constraints of ``shift``, 50 ns  ``make handoff-sdc``
+                               nominal RC                   in both grades, written flat
 =============================  ===========================  ===============================  ========================
 
 
@@ -428,15 +433,15 @@ modes are given in the following table, with the worst slack of run
 corner). The BIST enable is a register of the BIST controller, set by case
 analysis in the constraints and not by a port.
 
-=========  =================  ===================  ====================================  ========  ========
-Mode       View               Clocks               Case analysis                         Setup     Hold
-=========  =================  ===================  ====================================  ========  ========
-``func``   ``gdc_func.sdc``   functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.104    +0.065
-                                                   BIST enable 0
-``shift``  ``gdc_shift.sdc``  all three at 50 ns   ``scan_mode`` 1, ``scan_en`` 1        +4.287    +0.086
-``mbist``  ``gdc_mbist.sdc``  functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.104    +0.071
-                                                   BIST enable 1
-=========  =================  ===================  ====================================  ========  ========
+=========  ======================  ===================  ====================================  ========  ========
+Mode       Views                   Clocks               Case analysis                         Setup     Hold
+=========  ======================  ===================  ====================================  ========  ========
+``func``   ``gdc_func_133.sdc``,   functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.104    +0.065
+           ``gdc_func_160.sdc``                         BIST enable 0
+``shift``  ``gdc_shift.sdc``       all three at 50 ns   ``scan_mode`` 1, ``scan_en`` 1        +4.287    +0.086
+``mbist``  ``gdc_mbist_133.sdc``,  functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.104    +0.071
+           ``gdc_mbist_160.sdc``                        BIST enable 1
+=========  ======================  ===================  ====================================  ========  ========
 
 
 8 Release 1.1

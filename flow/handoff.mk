@@ -4,7 +4,6 @@
 
 HANDOFF      := $(FLOW_BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
-MODES        := func shift mbist
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc \
         check-views check-views-bad
@@ -31,6 +30,33 @@ VIEW_RC_typ  := nom
 VIEW_RC_fast := nom
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# func and mbist take the core clock of each grade, and shift keeps its own
+# 50 ns clocks in both. The Makefile exports the flow's GDC_CLK_PERIOD into
+# every recipe, so each view sets it or removes it itself
+GRADES           := 133 160
+GRADE_PERIOD_133 := 7.518
+GRADE_PERIOD_160 := 6.250
+GRADED_MODES     := func mbist
+
+SDC_VIEWS := $(foreach m,$(GRADED_MODES),$(foreach g,$(GRADES),gdc_$(m)_$(g))) gdc_shift
+
+SDC_MODE_gdc_shift   := shift
+SDC_PERIOD_gdc_shift :=
+$(foreach m,$(GRADED_MODES),$(foreach g,$(GRADES),$(eval SDC_MODE_gdc_$(m)_$(g) := $(m))))
+$(foreach m,$(GRADED_MODES),$(foreach g,$(GRADES),$(eval SDC_PERIOD_gdc_$(m)_$(g) := $(GRADE_PERIOD_$(g)))))
+
+# One Liberty view per corner serves both grades. Its arcs (setup and hold
+# at the clock pin, clock to output) follow from the paths and not from the
+# period, and views written at 7.518 ns came out the same byte for byte. They
+# are written at the 160 MHz clock that the layout was closed at, and
+# check-views reads them with that grade's SDC view
+LIBERTY_GRADE  := 160
+LIBERTY_PERIOD := $(GRADE_PERIOD_$(LIBERTY_GRADE))
+
+# ----------------------------------------------------------------------------
 # Content keys
 # ----------------------------------------------------------------------------
 
@@ -53,11 +79,11 @@ $(foreach r,$(RC_CORNERS),$(eval $(call view_key,handoff_spef_$(r), \
 
 $(foreach c,$(TIMING_VIEWS),$(eval $(call view_key,handoff_lib_$(c), \
   $(KEYS)/handoff_db.key $(KEYS)/handoff_spef_$(VIEW_RC_$(c)).key flow/handoff.tcl $(SDC_FILES) $(VIEW_LIBS_$(c)), \
-  $(KEYS)/handoff_db.key $(HANDOFF)/gdc_$(VIEW_RC_$(c)).spef)))
+  $(KEYS)/handoff_db.key $(HANDOFF)/gdc_$(VIEW_RC_$(c)).spef,$(LIBERTY_PERIOD))))
 
-$(foreach m,$(MODES),$(eval $(call view_key,handoff_sdc_$(m), \
+$(foreach v,$(SDC_VIEWS),$(eval $(call view_key,handoff_sdc_$(v), \
   $(KEYS)/handoff_db.key $(KEYS)/handoff_spef_$(VIEW_RC_slow).key flow/handoff_sdc.tcl $(SDC_FILES) $(VIEW_LIBS_slow), \
-  $(KEYS)/handoff_db.key $(HANDOFF)/gdc_$(VIEW_RC_slow).spef)))
+  $(KEYS)/handoff_db.key $(HANDOFF)/gdc_$(VIEW_RC_slow).spef,$(SDC_MODE_$(v)) $(SDC_PERIOD_$(v)))))
 
 # ----------------------------------------------------------------------------
 # Views
@@ -70,7 +96,7 @@ handoff-lef:     $(HANDOFF)/gdc.lef
 handoff-netlist: $(HANDOFF)/gdc.v
 handoff-spef:    $(foreach r,$(RC_CORNERS),$(HANDOFF)/gdc_$(r).spef)
 handoff-lib:     $(foreach c,$(TIMING_VIEWS),$(HANDOFF)/gdc_$(c).lib)
-handoff-sdc:     $(foreach m,$(MODES),$(HANDOFF)/gdc_$(m).sdc)
+handoff-sdc:     $(foreach v,$(SDC_VIEWS),$(HANDOFF)/$(v).sdc)
 
 # Each recipe writes beside its target and renames at the end, so that a
 # session that stops halfway leaves no view behind that make takes as built
@@ -110,7 +136,7 @@ $(foreach r,$(RC_CORNERS),$(eval $(call spef_view,$(r))))
 define timing_view
 $(HANDOFF)/gdc_$(1).lib: $(KEYS)/handoff_lib_$(1).key
 	@mkdir -p $(HANDOFF_LOGS)
-	LIBS="$(VIEW_LIBS_$(1))" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
+	GDC_CLK_PERIOD=$(LIBERTY_PERIOD) LIBS="$(VIEW_LIBS_$(1))" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
 	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_$(1)).spef LIBRARY=gdc_$(1) OUT=$(CURDIR)/$$@.new \
 	  $$(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/gdc_$(1)_lib.log)
 	mv $$@.new $$@
@@ -118,13 +144,19 @@ endef
 
 $(foreach c,$(TIMING_VIEWS),$(eval $(call timing_view,$(c))))
 
-# Constraints of one mode, written flat at the slow corner
-$(HANDOFF)/gdc_%.sdc: $(KEYS)/handoff_sdc_%.key
+# Constraints of one mode at one grade, written flat at the slow corner:
+# $(call sdc_view,VIEW)
+define sdc_view
+$(HANDOFF)/$(1).sdc: $(KEYS)/handoff_sdc_$(1).key
 	@mkdir -p $(HANDOFF_LOGS)
-	LIBS="$(VIEW_LIBS_slow)" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=constraints/$*.sdc \
-	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_slow).spef OUT=$(CURDIR)/$@.new \
-	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/gdc_$*_sdc.log)
-	mv $@.new $@
+	$(if $(SDC_PERIOD_$(1)),GDC_CLK_PERIOD=$(SDC_PERIOD_$(1)),env -u GDC_CLK_PERIOD) \
+	  LIBS="$(VIEW_LIBS_slow)" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=constraints/$(SDC_MODE_$(1)).sdc \
+	  SPEF=$(CURDIR)/$(HANDOFF)/gdc_$(VIEW_RC_slow).spef OUT=$(CURDIR)/$$@.new \
+	  $$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_sdc.log)
+	mv $$@.new $$@
+endef
+
+$(foreach v,$(SDC_VIEWS),$(eval $(call sdc_view,$(v))))
 
 # ----------------------------------------------------------------------------
 # Integration check
@@ -132,6 +164,7 @@ $(HANDOFF)/gdc_%.sdc: $(KEYS)/handoff_sdc_%.key
 
 VIEW_CHECK = python3 scripts/check_views.py --views $(HANDOFF) --def $(FINAL_DEF) \
 	--config signoff/$(DESIGN)_block.toml --macro-lefs "$(ADDITIONAL_LEFS)" --rc $(VIEW_RC_slow) \
+	--grades "$(foreach g,$(GRADES),$(g):$(GRADE_PERIOD_$(g)))" --liberty-grade $(LIBERTY_GRADE) \
 	--slow-libs "$(VIEW_LIBS_slow)" --typ-libs "$(VIEW_LIBS_typ)" --fast-libs "$(VIEW_LIBS_fast)"
 
 check-views: handoff $(FINAL_DEF)

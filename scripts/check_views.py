@@ -24,7 +24,9 @@ CHIP_LAYER     = "TopMetal2"
 SUPPLIES       = {"VDD": "POWER", "VSS": "GROUND"}
 VIEW_CORNERS   = ["slow", "typ", "fast"]
 TIMED_CORNERS  = ["slow", "fast"]
-MODES          = ["func", "shift", "mbist"]
+GRADED_MODES   = ["func", "mbist"]
+SHIFT_PERIOD   = 50.0
+OTHER_PERIODS  = {"ring_clk": 40.0, "tap_tck": 50.0}
 CLOCK_PORTS    = {"clk", "ring_clk", "tap_tck"}
 GOLD_MASTER    = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 LINE_MASTER    = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -235,10 +237,20 @@ def edges_touched(box, width, height, slack=0.005):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_files(views, rc):
+def sdc_views(grades):
+    """Each SDC view with the period of every clock that it must create."""
+    views = {}
+    for mode in GRADED_MODES:
+        for grade, period in grades.items():
+            views[f"gdc_{mode}_{grade}"] = dict(OTHER_PERIODS, clk=period)
+    views["gdc_shift"] = {clock: SHIFT_PERIOD for clock in CLOCK_PORTS}
+    return views
+
+
+def check_files(views, rc, grades):
     names = ["gdc.gds", "gdc.lef", "gdc.v", f"gdc_{rc}.spef"]
     names += [f"gdc_{corner}.lib" for corner in VIEW_CORNERS]
-    names += [f"gdc_{mode}.sdc" for mode in MODES]
+    names += [f"{view}.sdc" for view in sdc_views(grades)]
     for name in names:
         path = views / name
         if not path.is_file() or path.stat().st_size == 0:
@@ -502,7 +514,7 @@ def check_timing(views, reports, args, ports, header):
             clock = first_match(CLOCKS, name)
             if clock and name not in CLOCK_PORTS:
                 listing.write(f"{name} {clock}\n")
-    common = {"SDC": str(views / "gdc_func.sdc"), "PORTS": str(port_file),
+    common = {"SDC": str(views / f"gdc_func_{args.liberty_grade}.sdc"), "PORTS": str(port_file),
               "SLEW": str(SLEW_NS), "LOAD": str(LOAD_PF)}
     table = []
     for corner in TIMED_CORNERS:
@@ -530,16 +542,21 @@ def check_timing(views, reports, args, ports, header):
 
 
 def check_sdc(views, reports, args):
-    for mode in MODES:
-        figures = session(reports, f"sdc_{mode}", {"VIEW": "sdc", "LIBS": args.slow_libs, "TOP": "gdc",
+    for view, periods in sdc_views(args.grades).items():
+        figures = session(reports, f"sdc_{view}", {"VIEW": "sdc", "LIBS": args.slow_libs, "TOP": "gdc",
                                                    "NETLIST": str(views / "gdc.v"),
-                                                   "SDC": str(views / f"gdc_{mode}.sdc")})
+                                                   "SDC": str(views / f"{view}.sdc")})
         if figures.get("sdc_warnings") != 0:
-            fault("sdc", f"gdc_{mode}.sdc: {figures.get('sdc_warnings')} warnings when read with the netlist")
+            fault("sdc", f"{view}.sdc: {figures.get('sdc_warnings')} warnings when read with the netlist")
         if figures.get("clocks") != 3:
-            fault("sdc", f"gdc_{mode}.sdc creates {figures.get('clocks')} clocks, not 3")
-        print(f"sdc: gdc_{mode}.sdc read with the netlist, {int(figures.get('clocks', 0))} clocks, "
-              f"{int(figures.get('sdc_warnings', -1))} warnings")
+            fault("sdc", f"{view}.sdc creates {figures.get('clocks')} clocks, not 3")
+        for clock, period in sorted(periods.items()):
+            found = figures.get(f"period_{clock}")
+            if found is None or abs(found - period) > 0.0005:
+                fault("sdc", f"{view}.sdc gives {clock} a period of {found} ns, not {period} ns")
+        print(f"sdc: {view}.sdc read with the netlist, {int(figures.get('clocks', 0))} clocks, "
+              f"{int(figures.get('sdc_warnings', -1))} warnings, periods " +
+              ", ".join(f"{clock} {figures.get(f'period_{clock}')}" for clock in sorted(periods)))
 
 
 # ----------------------------------------------------------------------------
@@ -556,16 +573,21 @@ def main():
     parser.add_argument("--typ-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
     parser.add_argument("--rc", required=True)
+    parser.add_argument("--grades", required=True, help="grade:period pairs, such as '133:7.518 160:6.250'")
+    parser.add_argument("--liberty-grade", required=True, help="grade whose period the Liberty views are written at")
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--lef", help="abstract to check in place of the one among the views")
     parser.add_argument("--only", default="files,gds,lef,liberty,timing,sdc")
     args = parser.parse_args()
     parts = args.only.split(",")
+    args.grades = {grade: float(period) for grade, period in (pair.split(":") for pair in args.grades.split())}
+    if args.liberty_grade not in args.grades:
+        parser.error(f"--liberty-grade {args.liberty_grade} is none of the grades {sorted(args.grades)}")
     args.reports.mkdir(parents=True, exist_ok=True)
 
     try:
         if "files" in parts:
-            print(f"files: {check_files(args.views, args.rc)} views looked for")
+            print(f"files: {check_files(args.views, args.rc, args.grades)} views looked for")
         ports, header = read_netlist_ports(args.views / "gdc.v")
         print(f"netlist: {len(ports)} port bits")
         macro_lefs = read_macro_lefs(args.macro_lefs.split())

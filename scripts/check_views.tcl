@@ -72,6 +72,9 @@ if {$env(VIEW) eq "sdc"} {
   set sdc_text [printed {read_sdc $env(SDC)}]
   puts $report "sdc_warnings [regexp -all -line {^Warning} $sdc_text]"
   puts $report "clocks [llength [all_clocks]]"
+  foreach clock [all_clocks] {
+    puts $report "period_[get_name $clock] [get_property $clock period]"
+  }
   close $report
   exit
 }
