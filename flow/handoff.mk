@@ -6,7 +6,7 @@ HANDOFF      := $(FLOW_BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc \
-        check-views check-views-bad
+        check-views check-views-bad check-abstract check-abstract-bad
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -181,3 +181,37 @@ check-views-bad: $(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v $(FINAL_DEF)
 	fi
 	@grep "gold_tvalid" $(CHECKS)/views_bad/check.txt
 	@echo "check-views-bad: the spoilt abstract failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Abstract against release 2.0
+# ----------------------------------------------------------------------------
+
+# The chip keeps release 2.0's abstract, so pins, layers, shapes and the
+# outline must match it exactly. Release 2.0's own make writes its abstract,
+# from the environment alone and at 8 threads, the count its layout's DEF
+# checksum holds at
+RELEASE_LEF := $(RELEASE_HOME)/build/flow/handoff/gdc.lef
+ABSTRACT    := $(CHECKS)/abstract
+
+$(RELEASE_LEF): $(RELEASE_HOME)/checked
+	cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) handoff-lef THREADS=8 > $(CURDIR)/$(RELEASE_HOME)/handoff_lef.log 2>&1 \
+	  || { tail -20 $(RELEASE_HOME)/handoff_lef.log; exit 1; }
+
+check-abstract: $(RELEASE_LEF) $(HANDOFF)/gdc.lef
+	python3 scripts/check_abstract.py $(RELEASE_LEF) $(HANDOFF)/gdc.lef
+
+# Release 2.0's abstract must pass against itself, and its copies with
+# gold_tvalid one track east and without obstructions must each fail
+check-abstract-bad: $(RELEASE_LEF)
+	@mkdir -p $(ABSTRACT)
+	python3 scripts/check_abstract.py $(RELEASE_LEF) $(RELEASE_LEF)
+	python3 scripts/spoil_abstract_pin.py $(RELEASE_LEF) $(ABSTRACT)/moved_pin.lef $(ABSTRACT)/no_obs.lef
+	@if python3 scripts/check_abstract.py $(RELEASE_LEF) $(ABSTRACT)/moved_pin.lef > $(ABSTRACT)/moved_pin.txt; then \
+	  cat $(ABSTRACT)/moved_pin.txt; echo "check-abstract-bad: the moved pin passed"; exit 1; \
+	fi
+	@grep "FAULT pin gold_tvalid" $(ABSTRACT)/moved_pin.txt
+	@if python3 scripts/check_abstract.py $(RELEASE_LEF) $(ABSTRACT)/no_obs.lef > $(ABSTRACT)/no_obs.txt; then \
+	  cat $(ABSTRACT)/no_obs.txt; echo "check-abstract-bad: the abstract without OBS passed"; exit 1; \
+	fi
+	@grep "no OBS section" $(ABSTRACT)/no_obs.txt
+	@echo "check-abstract-bad: both spoilt abstracts failed, as they must"
