@@ -6,7 +6,7 @@ HANDOFF      := $(FLOW_BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc \
-        check-views check-views-bad check-abstract check-abstract-bad
+        check-views check-views-bad check-abstract check-abstract-bad check-antenna check-antenna-bad
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -215,3 +215,49 @@ check-abstract-bad: $(RELEASE_LEF)
 	fi
 	@grep "no OBS section" $(ABSTRACT)/no_obs.txt
 	@echo "check-abstract-bad: both spoilt abstracts failed, as they must"
+
+# ----------------------------------------------------------------------------
+# Antenna rules on the GDS
+# ----------------------------------------------------------------------------
+
+# The kit's deck takes a diode that only a higher metal joins as protection
+# of the lower layers, which hides the faults at nets that the top routes
+# into. The stricter copy counts each layer's ratio without that diode. It
+# is derived from the kit's deck at build time, and the four edited lines
+# are counted so that a changed deck stops the run instead of passing it
+ANTENNA         := $(CHECKS)/antenna
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TIMEOUT := 5400
+
+$(ANTENNA)/strict_antenna.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	@edited=$$(diff $< $@.new | grep -c '^>'); if [ "$$edited" != 4 ]; then \
+	  echo "check-antenna: $$edited lines of the kit's deck changed, not 4"; exit 1; fi
+	mv $@.new $@
+
+$(ANTENNA)/antenna.lyrdb: $(ANTENNA)/strict_antenna.drc $(FINAL_RESULTS)/6_final.gds
+	rm -f $@ $@.new
+	@echo "check-antenna: strict deck on $(FINAL_RESULTS)/6_final.gds, log $(ANTENNA)/antenna.log"
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $< -rd input=$(CURDIR)/$(FINAL_RESULTS)/6_final.gds -rd topcell=$(DESIGN) \
+	  -rd report=$(CURDIR)/$@.new -rd threads=$(THREADS) > $(ANTENNA)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA)/antenna.log; echo "check-antenna: the deck stopped or timed out"; exit 1; }
+	mv $@.new $@
+
+check-antenna: $(ANTENNA)/antenna.lyrdb
+	python3 scripts/check_antenna.py $< --top $(DESIGN)
+
+# The real report with one marker added, and a report cut short, must fail
+check-antenna-bad: $(ANTENNA)/antenna.lyrdb
+	python3 scripts/spoil_antenna_report.py $< $(ANTENNA)/marker_added.lyrdb
+	@if python3 scripts/check_antenna.py $(ANTENNA)/marker_added.lyrdb --top $(DESIGN) > $(ANTENNA)/marker_added.txt; then \
+	  cat $(ANTENNA)/marker_added.txt; echo "check-antenna-bad: the added marker passed"; exit 1; \
+	fi
+	@grep "FAULT Ant.b_Metal2 in gdc: (1000.000, 700.000)" $(ANTENNA)/marker_added.txt
+	head -c 4000 $< > $(ANTENNA)/cut_short.lyrdb
+	@if python3 scripts/check_antenna.py $(ANTENNA)/cut_short.lyrdb --top $(DESIGN) > $(ANTENNA)/cut_short.txt; then \
+	  cat $(ANTENNA)/cut_short.txt; echo "check-antenna-bad: the report cut short passed"; exit 1; \
+	fi
+	@grep "can't be read" $(ANTENNA)/cut_short.txt
+	@echo "check-antenna-bad: the spoilt reports failed, as they must"
