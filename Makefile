@@ -22,9 +22,9 @@ NETLISTS   := $(FLOW_BUILD)/netlist
 KEYS       := $(FLOW_BUILD)/keys
 CHECKS     := $(FLOW_BUILD)/checks
 
-# The layout that the views, the own checks and the sign-off read. The full
-# flow (base) gives release 2.0's layout
-VARIANT       ?= base
+# The layout that the views, the own checks and the sign-off read: the full
+# flow (base) with the last timing repair on its routed database (eco)
+VARIANT       ?= eco
 FINAL_RESULTS := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/$(VARIANT)
 FINAL_DEF     := $(DEFS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.def
 FINAL_NETLIST := $(NETLISTS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.v
@@ -38,6 +38,9 @@ RELEASE_HOME       := build/$(RELEASE_NAME)
 RELEASE_DEF        := $(RELEASE_HOME)/build/flow/def/6_final.def
 RELEASE_LOG        := $(CURDIR)/$(RELEASE_HOME)/build.log
 
+# The release's layout depends on the thread count it was built with
+RELEASE_THREADS    := 8
+
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -48,11 +51,11 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
              FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)"
 
-.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final \
-        gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad ci-flow early ci \
+.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final eco pin-plan \
+        gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad check-def-paths-bad ci-flow early ci \
         signoff handoff pin-table picture clean-flow FORCE
 
-all: final
+all: eco
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -67,12 +70,12 @@ $(KEYS)/$(1).key: $(3) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call key,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,,$(TOOL_VERSIONS) $(THREADS) $(SRAMS) $(GDC_CLK_PERIOD)))
+$(eval $(call key,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,,$(TOOL_VERSIONS) $(THREADS) $(SRAMS) $(SYNTH_CLK_PERIOD)))
 $(eval $(call key,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/tracks.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl,$(NETLIST),$(TOOL_VERSIONS)))
-$(eval $(call key,global_place,$(KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/spares.tcl flow/ties.tcl,$(RESULTS)/2_floorplan.odb))
+$(eval $(call key,global_place,$(KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pins_2_0.tcl flow/spares.tcl flow/ties.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call key,detail_place,$(KEYS)/global_place.key flow/config.mk,$(RESULTS)/3_3_place_gp.odb))
-$(eval $(call key,cts,$(KEYS)/detail_place.key flow/config.mk flow/post_cts.tcl,$(RESULTS)/3_5_place_dp.odb))
-$(eval $(call key,global_route,$(KEYS)/cts.key flow/config.mk flow/route_layers.tcl,$(RESULTS)/4_cts.odb))
+$(eval $(call key,cts,$(KEYS)/detail_place.key flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES),$(RESULTS)/3_5_place_dp.odb))
+$(eval $(call key,global_route,$(KEYS)/cts.key flow/config.mk flow/route_layers.tcl flow/recover.tcl,$(RESULTS)/4_cts.odb))
 $(eval $(call key,detail_route,$(KEYS)/global_route.key flow/config.mk flow/fill.tcl,$(RESULTS)/5_1_grt.odb))
 $(eval $(call key,final,$(KEYS)/detail_route.key flow/config.mk,$(RESULTS)/5_route.odb))
 
@@ -96,7 +99,7 @@ $(NETLIST): $(KEYS)/synth.key
 floorplan: $(DEFS)/2_floorplan.def
 
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	GDC_CLK_PERIOD=$(PLACE_CLK_PERIOD) $(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -149,6 +152,50 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
+# Last timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The full flow's routed layout is timed on extracted parasitics at both
+# corners, and the endpoints that still miss are repaired there: new and
+# resized cells are placed, their nets routed again and the rows filled. The
+# flow's last step then writes the DEF, netlist, SPEF and GDS of the variant
+ECO_RESULTS      := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/eco
+ECO_CHECKS       := $(CHECKS)/eco
+ECO_SETUP_MARGIN := 0.02
+ECO_HOLD_MARGIN  := 0.0
+
+$(eval $(call key,eco,$(RESULTS)/6_final.odb flow/eco_timing.tcl flow/route_layers.tcl $(SDC_FILES),$(RESULTS)/6_final.odb,$(TOOL_VERSIONS) $(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(GDC_CLK_PERIOD)))
+
+eco: $(DEFS)/eco/6_final.def $(NETLISTS)/eco/6_final.v $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key
+	@mkdir -p $(ECO_RESULTS) $(ECO_CHECKS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)
+	$(LAYOUT_ENV) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  START=$(CURDIR)/$(RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  REPORT=$(CURDIR)/$(ECO_CHECKS)/eco.rpt REPORTS=$(CURDIR)/$(ECO_CHECKS) OUT=$(CURDIR)/$@.new \
+	  $(call layout,flow/eco_timing.tcl,$(ECO_CHECKS)/eco.log) || { tail -20 $(ECO_CHECKS)/eco.log; exit 1; }
+	mv $@.new $@
+	@head -1 $(ECO_CHECKS)/eco.rpt; grep -E "^(cells|nets|after)" $(ECO_CHECKS)/eco.rpt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+$(DEFS)/eco/%.def: $(ECO_RESULTS)/%.odb flow/def_paths.py
+	@mkdir -p $(dir $@)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@.raw $(call layout,flow/write_def.tcl,$(dir $@)$*.log)
+	python3 flow/def_paths.py $@.raw $@
+	rm $@.raw
+
+$(NETLISTS)/eco/%.v: $(ECO_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(dir $@)$*.log)
+
+# ----------------------------------------------------------------------------
 # Release 2.0, rebuilt from its commit
 # ----------------------------------------------------------------------------
 
@@ -169,17 +216,22 @@ $(RELEASE_HOME)/checked:
 	mkdir -p $(RELEASE_HOME)
 	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_HOME)
 	@echo "$(RELEASE_NAME): layout of commit $(RELEASE_COMMIT) in $(RELEASE_HOME), log $(RELEASE_LOG)"
-	@cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) final THREADS=$(THREADS) > $(RELEASE_LOG) 2>&1 \
+	@cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) final THREADS=$(RELEASE_THREADS) > $(RELEASE_LOG) 2>&1 \
 	  || { tail -30 $(RELEASE_LOG); echo "$(RELEASE_NAME): the build failed, log $(RELEASE_LOG)"; exit 1; }
 	@echo "$(RELEASE_DEF_SHA256)  $(RELEASE_DEF)" | sha256sum --check \
 	  || { tail -30 $(RELEASE_LOG); echo "$(RELEASE_NAME): the DEF differs from the release's, log $(RELEASE_LOG)"; exit 1; }
 	touch $@
 
+# The pin positions of release 2.0, which the pin plan keeps, are written
+# from its rebuilt DEF into flow/pins_2_0.tcl, which is committed
+pin-plan: $(RELEASE_HOME)/checked flow/pin_plan.py
+	python3 flow/pin_plan.py $(RELEASE_DEF) flow/pins_2_0.tcl --source "release 2.0"
+
 # ----------------------------------------------------------------------------
 # Trial ECO on spare cells
 # ----------------------------------------------------------------------------
 
-# A change that keeps the function, on the full flow's routed layout: a spare
+# A change that keeps the function, on the released routed layout: a spare
 # buffer is cut into a named net. It is not released. Every cell keeps its
 # place, only the touched nets are rerouted, and the flow's last step then
 # writes the DEF, netlist, SPEF and GDS of the variant
@@ -189,7 +241,7 @@ TRIAL_CHECKS  := $(CHECKS)/trial
 
 .PHONY: trial-eco trial-signoff trial-picture
 
-$(eval $(call key,trial,$(RESULTS)/6_final.odb flow/eco.tcl flow/route_layers.tcl $(TRIAL_CHANGE) $(SDC_FILES),$(RESULTS)/6_final.odb,$(TOOL_VERSIONS) $(THREADS) $(ECO_ROUTE_ARGS)))
+$(eval $(call key,trial,$(ECO_RESULTS)/6_final.odb flow/eco.tcl flow/route_layers.tcl $(TRIAL_CHANGE) $(SDC_FILES),$(ECO_RESULTS)/6_final.odb,$(TOOL_VERSIONS) $(THREADS) $(ECO_ROUTE_ARGS)))
 
 trial-eco: $(DEFS)/trial/6_final.def $(NETLISTS)/trial/6_final.v $(TRIAL_RESULTS)/6_final.gds
 
@@ -197,7 +249,7 @@ $(TRIAL_RESULTS)/6_1_fill.odb: $(KEYS)/trial.key
 	@mkdir -p $(TRIAL_RESULTS) $(TRIAL_CHECKS)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)
 	$(LAYOUT_ENV) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  START=$(CURDIR)/$(RESULTS)/6_final.odb SDC=$(FLOW_SDC) CHANGE=$(TRIAL_CHANGE) \
+	  START=$(CURDIR)/$(ECO_RESULTS)/6_final.odb SDC=$(FLOW_SDC) CHANGE=$(TRIAL_CHANGE) \
 	  REPORT=$(CURDIR)/$(TRIAL_CHECKS)/eco.rpt REPORTS=$(CURDIR)/$(TRIAL_CHECKS) OUT=$(CURDIR)/$@.new \
 	  ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	  $(call layout,flow/eco.tcl,$(TRIAL_CHECKS)/eco.log) || { tail -20 $(TRIAL_CHECKS)/eco.log; exit 1; }
@@ -210,16 +262,18 @@ $(TRIAL_RESULTS)/6_final.odb: $(TRIAL_RESULTS)/6_1_fill.odb
 $(TRIAL_RESULTS)/6_final.gds: $(TRIAL_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=trial do-gds
 
-$(DEFS)/trial/%.def: $(TRIAL_RESULTS)/%.odb
+$(DEFS)/trial/%.def: $(TRIAL_RESULTS)/%.odb flow/def_paths.py
 	@mkdir -p $(dir $@)
-	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@ $(call layout,flow/write_def.tcl,$(dir $@)$*.log)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@.raw $(call layout,flow/write_def.tcl,$(dir $@)$*.log)
+	python3 flow/def_paths.py $@.raw $@
+	rm $@.raw
 
 $(NETLISTS)/trial/%.v: $(TRIAL_RESULTS)/%.odb
 	@mkdir -p $(dir $@)
 	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(dir $@)$*.log)
 
 # Metal-only figures and the proof of the trial's netlist against synthesis
-trial-signoff: trial-eco $(DEFS)/6_final.def
+trial-signoff: trial-eco $(DEFS)/eco/6_final.def
 	signoff run signoff/$(DESIGN)_trial.toml --only frozen,equiv -j $(THREADS) --out $(TRIAL_CHECKS)/signoff
 
 # The nets that the trial touched, alone, in the part of the die that they
@@ -255,9 +309,13 @@ $(eval $(call timing,final,6_final,extraction,1))
 # Stage copies
 # ----------------------------------------------------------------------------
 
-$(DEFS)/%.def: $(RESULTS)/%.odb
+# The routed paths of each net are written again in joining order, with the
+# same shapes (flow/def_paths.py)
+$(DEFS)/%.def: $(RESULTS)/%.odb flow/def_paths.py
 	@mkdir -p $(DEFS)
-	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@ $(call layout,flow/write_def.tcl,$(DEFS)/$*.log)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@.raw $(call layout,flow/write_def.tcl,$(DEFS)/$*.log)
+	python3 flow/def_paths.py $@.raw $@
+	rm $@.raw
 
 $(NETLISTS)/%.v: $(RESULTS)/%.odb
 	@mkdir -p $(NETLISTS)
@@ -305,6 +363,22 @@ check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	@grep "over the target" $(CHECKS)/utilization_over.txt
 	@echo "check-floorplan-bad: the spoilt floorplan and the wrong target failed, as they must"
 
+# A net whose second path starts where only its third path reaches must be
+# written again with that path turned, and an unknown path statement must
+# stop the rewrite
+check-def-paths-bad:
+	@mkdir -p $(CHECKS)/def_paths
+	@printf '%s\n' 'NETS 1 ;' '    - n1 ( a A ) ( b B ) + USE SIGNAL' \
+	  '      + ROUTED Metal2 ( 0 0 ) ( 0 100 )' '      NEW Metal2 ( 0 300 ) ( * 100 )' \
+	  '      NEW Metal1 ( 0 300 ) Via1_XY ;' 'END NETS' > $(CHECKS)/def_paths/turned.def
+	python3 flow/def_paths.py $(CHECKS)/def_paths/turned.def $(CHECKS)/def_paths/turned_out.def | grep "^def_paths: 1 nets"
+	@grep -q "NEW Metal2 ( 0 100 ) ( \* 300 )" $(CHECKS)/def_paths/turned_out.def || { echo "check-def-paths-bad: the path was not turned"; exit 1; }
+	@sed 's/NEW Metal1 ( 0 300 ) Via1_XY/NEW Metal1 SHIELD n2 ( 0 300 ) Via1_XY/' $(CHECKS)/def_paths/turned.def > $(CHECKS)/def_paths/unknown.def
+	@if python3 flow/def_paths.py $(CHECKS)/def_paths/unknown.def $(CHECKS)/def_paths/unknown_out.def; then \
+	  echo "check-def-paths-bad: an unknown path statement passed"; exit 1; \
+	fi
+	@echo "check-def-paths-bad: the turned path was joined and the unknown statement stopped the rewrite, as they must"
+
 # Through global placement: constraints, macros and supplies. A check that
 # stops leaves its report missing, which fails the verdict
 ci-flow: $(DEFS)/3_3_place_gp.def
@@ -334,7 +408,7 @@ ci:
 # run's record check then compares with
 OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
 
-signoff: synth final release-2.0 handoff $(OWN_CHECKS)
+signoff: synth eco release-2.0 handoff $(OWN_CHECKS)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
 
 # ----------------------------------------------------------------------------

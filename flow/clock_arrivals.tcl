@@ -87,3 +87,15 @@ foreach name {A_CLK A_BIST_CLK} {
   }
   report_row $name $times
 }
+
+# Clock gates of the port-driven enables, and all gates
+set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+foreach {label pattern} {dispatch u_dispatch.* output u_defect_out.* gates *} {
+  set times {}
+  foreach cell $gates {
+    if {![string match $pattern [get_full_name $cell]]} continue
+    lassign [edge_arrival [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clk rise] early late
+    lappend times [expr {($early + $late) / 2}]
+  }
+  report_row $label $times
+}

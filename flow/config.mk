@@ -32,8 +32,14 @@ export CORNERS = slow fast
 # ----------------------------------------------------------------------------
 
 # The layout is closed at the 160 MHz grade's core clock and signed off at
-# both grades, so synthesis and every repair read the constraints at 6.250 ns
-export GDC_CLK_PERIOD = 6.250
+# both grades. Synthesis and placement run at the 133 MHz grade's period and
+# build release 2.0's netlist and placement again. Mapped and placed at
+# 6.250 ns, the layout took 14,600 um2 more, over the 56% ceiling, while
+# release 2.0's layout missed 6.250 ns at only 36 endpoints. The tree and
+# every repair after it read the constraints at the grade's period
+export GDC_CLK_PERIOD ?= 6.250
+export SYNTH_CLK_PERIOD = 7.518
+PLACE_CLK_PERIOD        = 7.518
 
 # The netlist comes from the synthesis step of the root Makefile
 export SYNTH_NETLIST_FILES ?= $(ROOT_DIR)/build/flow/synth/gdc.v
@@ -109,6 +115,7 @@ export CTS_BUF_DISTANCE = 100
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL after
 # the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # The SRAM inputs need about 0.3 to 0.6 ns of hold at the fast corner, and
@@ -119,7 +126,8 @@ export HOLD_SLACK_MARGIN = 0.10
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/recover.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 
 # Decap cells break the kit's Metal1 spacing rule (M1.b), so only fillers

@@ -171,6 +171,7 @@ proc free_place {members loads master offsets pieces taken site_origin site_widt
 # ----------------------------------------------------------------------------
 
 set planned {}
+set far_loads 0
 set before 0
 set after  0
 set stranded {}
@@ -284,11 +285,30 @@ foreach value {hi lo} {
         }]] 0 1]
         set members [lsearch -all -inline -not -exact $members $farthest]
       }
+      # A load with no free site within reach, such as one that global
+      # placement left beside a macro, gets a tie cell of its own on the
+      # nearest free site within three times the reach
       if {$place eq ""} {
-        lset free $seed 0
+        if {![info exists far_offsets]} {
+          set far_offsets {}
+          for {set dy [expr {-3 * $rows}]} {$dy <= 3 * $rows} {incr dy} {
+            for {set dx [expr {-3 * $sites}]} {$dx <= 3 * $sites} {incr dx} {
+              lappend far_offsets [list [expr {abs($dx) * $site_width + abs($dy) * $row_height}] \
+                                        [expr {$dx * $site_width}] [expr {$dy * $row_height}]]
+            }
+          }
+          set far_offsets [lsort -integer -index 0 $far_offsets]
+        }
+        set place [free_place $members $loads $master $far_offsets $pieces $taken \
+                     $site_origin $site_width $row_origin $row_height [expr {3 * $reach}]]
         set iterm [lindex $loads $seed 0]
-        lappend stranded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        continue
+        if {$place eq ""} {
+          lset free $seed 0
+          lappend stranded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        puts "ties: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no free site within reach and is tied alone further out"
+        incr far_loads
       }
       lassign $place x y orient
       dict lappend taken $y [list $x [expr {$x + [$master getWidth]}]]
@@ -319,7 +339,7 @@ foreach value {hi lo} {
 if {[llength $stranded]} {
   error "ties: [llength $stranded] groups of loads found no free site within reach, such as [lrange $stranded 0 2]"
 }
-puts "ties: $before tie cells before, $after after"
+puts "ties: $before tie cells before, $after after, $far_loads loads tied beyond the reach"
 
 # Repair would give each macro pin a tie cell of its own again, so the
 # planned tie nets are kept as they are

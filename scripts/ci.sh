@@ -44,6 +44,7 @@ step equiv      make equiv-place THREADS=8
 step early      make early THREADS=8
 step floorplan  make check-floorplan-placed THREADS=8
 step floorplan_bad make check-floorplan-bad THREADS=8
+step def_paths_bad make check-def-paths-bad THREADS=8
 
 # Function checks of the sign-off
 finish() {

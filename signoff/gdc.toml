@@ -9,11 +9,12 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
-# Both speed grades judge the same built files: one layout serves both
+# Both speed grades judge the same built files, the routed layout after its
+# last timing repair: one layout serves both
 [files]
 synth = "build/flow/synth/gdc.v"
-def   = "build/flow/def/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/gdc/base/6_final.gds"
+def   = "build/flow/def/eco/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/gdc/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

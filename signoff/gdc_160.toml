@@ -9,11 +9,12 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
-# Both speed grades judge the same built files: one layout serves both
+# Both speed grades judge the same built files, the routed layout after its
+# last timing repair: one layout serves both
 [files]
 synth = "build/flow/synth/gdc.v"
-def   = "build/flow/def/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/gdc/base/6_final.gds"
+def   = "build/flow/def/eco/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/gdc/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -42,10 +43,13 @@ vars = { GDC_CLK_PERIOD = "6.250" }
 # Each macro's clock gate opens only for an access, so weighing the Liberty's
 # clock energies by the enables' duties undercounts the macros. The power
 # runs count each clock edge at its enable state, and the difference per
-# instance of each size is added here (workload at 6.250 ns, typical corner)
+# instance of each size is added here (workload at 6.250 ns, typical corner).
+# The bench runs at the 133 MHz grade's clock unless its run is given the
+# grade's period
 [power]
-macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.6637
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.4118
+workload = "test=workload +period_ns=6.250"
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.8242
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.7062
 
 # ----------------------------------------------------------------------------
 # Release 2.0 as the start

@@ -17,15 +17,17 @@ def   = "build/flow/def/trial/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/gdc/trial/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 2.0 layout as the start
+# Release 3.0 layout as the start
 # ----------------------------------------------------------------------------
 
-# The full flow's routed layout. The trial only reconnects pins of cells
-# that are already placed and reroutes the wires of those nets
+# The released routed layout, after its last timing repair. The trial only
+# reconnects pins of cells that are already placed and reroutes the wires of
+# those nets. Its sign-off runs only the frozen and equivalence checks, at
+# the 133 MHz grade's limits
 [frozen]
-start  = "build/flow/def/6_final.def"
+start  = "build/flow/def/eco/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the trial ECO cuts a spare buffer into one net of the release 2.0 layout by a metal-only change"
+reason = "the trial ECO cuts a spare buffer into one net of the release 3.0 layout by a metal-only change"
 
 # ----------------------------------------------------------------------------
 # Targets of the trial
