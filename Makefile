@@ -53,7 +53,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final eco pin-plan \
         gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad check-def-paths-bad ci-flow early ci \
-        signoff handoff pin-table picture clean-flow FORCE
+        signoff handoff pin-table tie-distance timing-classes picture clean-flow FORCE
 
 all: eco
 
@@ -300,6 +300,20 @@ $(CHECKS)/$(2).timing.rpt: $(RESULTS)/$(2).odb flow/report_timing.tcl $(SDC_FILE
 	@sed -n '/^wns/,/^hold_failing/p' $$@
 endef
 
+# Setup slack by class of path at the slow corner, on the layout that the
+# views are built from and the slow parasitics of its last timing repair
+# unless CLASSES_SPEF names others
+CLASSES_SPEF ?= $(ECO_CHECKS)/eco_after_slow.spef
+
+timing-classes: $(CHECKS)/timing_classes.txt
+
+$(CHECKS)/timing_classes.txt: $(FINAL_RESULTS)/6_final.odb $(CLASSES_SPEF) flow/timing_classes.tcl flow/timing_classes.py $(SDC_FILES)
+	@mkdir -p $(CHECKS)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< SDC=$(FLOW_SDC) SPEF=$(CURDIR)/$(CLASSES_SPEF) MARGIN=100 \
+	  REPORT=$(CURDIR)/$(CHECKS)/timing_paths.txt $(call layout,flow/timing_classes.tcl,$(CHECKS)/timing_classes.log)
+	python3 flow/timing_classes.py $(CHECKS)/timing_paths.txt --title "$(VARIANT) at $(GDC_CLK_PERIOD) ns" > $@
+	@cat $@
+
 $(eval $(call timing,place,3_5_place_dp,placement,0))
 $(eval $(call timing,cts,4_cts,placement,1))
 $(eval $(call timing,grt,5_1_grt,global_route,1))
@@ -402,14 +416,45 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off on the layout rebuilt to GDS, with the hand-off views.
-# OWN_CHECKS lists the project's own check targets, which run before the
-# command. The run writes its figures to runs/signoff.csv, which the release
-# run's record check then compares with
-OWN_CHECKS ?= check-floorplan-final check-scan check-reset check-bist check-power
+# The whole sign-off of both grades on the layout rebuilt to GDS, with the
+# hand-off views. OWN_CHECKS lists the project's own check targets, which
+# run before the command. Each run writes its figures under its own name to
+# runs/signoff.csv, which the release runs' record check then compares with.
+# The two runs share the cores, and the second starts two minutes later so
+# that they never write that file at once
+OWN_CHECKS      ?= check-floorplan-final check-abstract check-scan check-reset check-bist \
+                   check-power check-drop check-antenna
+SIGNOFF_THREADS ?= 7
+SIGNOFF_LOGS    := build/signoff
 
 signoff: synth eco release-2.0 handoff $(OWN_CHECKS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
+	@mkdir -p $(SIGNOFF_LOGS)
+	@env -u GDC_CLK_PERIOD signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record \
+	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & first=$$!; \
+	sleep 120; \
+	env -u GDC_CLK_PERIOD signoff run signoff/$(DESIGN)_160.toml -j $(SIGNOFF_THREADS) --record \
+	  > $(SIGNOFF_LOGS)/$(DESIGN)_160.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^ +fail |^figures|^SIGNOFF" $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_160.log; \
+	for name in $(DESIGN) $(DESIGN)_160; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv holds no figures of $$name"; exit 1; }; \
+	done; \
+	test $$first_status -eq 0 -a $$second_status -eq 0
+
+# ----------------------------------------------------------------------------
+# Tie distances
+# ----------------------------------------------------------------------------
+
+# Distances from each tie cell to its loads in the layout that the views are
+# built from, as routed
+tie-distance: $(CHECKS)/tie_distance.txt
+
+$(CHECKS)/tie_distance.txt: $(FINAL_DEF) flow/tie_distance.tcl
+	@mkdir -p $(CHECKS)
+	LEFS="$(PICTURE_LEFS)" DEF=$(CURDIR)/$< REPORT=$(CURDIR)/$@ \
+	  openroad -no_init -no_splash -exit flow/tie_distance.tcl > $(CHECKS)/tie_distance.log 2>&1 \
+	  || { tail -5 $(CHECKS)/tie_distance.log; exit 1; }
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Pin table

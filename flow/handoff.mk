@@ -194,8 +194,8 @@ RELEASE_LEF := $(RELEASE_HOME)/build/flow/handoff/gdc.lef
 ABSTRACT    := $(CHECKS)/abstract
 
 $(RELEASE_LEF): $(RELEASE_HOME)/checked
-	cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) handoff-lef THREADS=8 > $(CURDIR)/$(RELEASE_HOME)/handoff_lef.log 2>&1 \
-	  || { tail -20 $(RELEASE_HOME)/handoff_lef.log; exit 1; }
+	cd $(RELEASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) handoff-lef THREADS=$(RELEASE_THREADS) > $(CURDIR)/$(RELEASE_HOME)/handoff_lef.log 2>&1 \
+	  || { tail -20 $(CURDIR)/$(RELEASE_HOME)/handoff_lef.log; echo "$(RELEASE_NAME): the abstract failed, log $(CURDIR)/$(RELEASE_HOME)/handoff_lef.log"; exit 1; }
 
 check-abstract: $(RELEASE_LEF) $(HANDOFF)/gdc.lef
 	python3 scripts/check_abstract.py $(RELEASE_LEF) $(HANDOFF)/gdc.lef
