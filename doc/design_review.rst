@@ -328,6 +328,29 @@ Specification.
        row. Both change only the cycles at which the readies fall, which
        the specifications leave free, so no check from them can tell.
      - No run. Both stay listed as survivors.
+   * - 26
+     - The pin plan centres each group on its logic after a first
+       placement, so a new layout of the same RTL moves the pins. At the
+       160 MHz grade's first layout 203 of 205 signal pins moved, which
+       changes the chip's abstract.
+     - major (integration)
+     - From release 3.0 on, the pins are placed where release 2.0's DEF has
+       them (``flow/pins_2_0.tcl``, written by ``flow/pin_plan.py``).
+     - ``make check-abstract`` compares the abstract's pins with release
+       2.0's and failed with 406 faults on that layout; the sign-off's
+       frozen check keeps the pins and their order against release 2.0.
+       ``check-abstract-bad`` moves one pin, which fails.
+   * - 27
+     - The router writes some nets with a path that starts at a point only
+       a later path reaches, and OpenROAD's DEF reader leaves that path
+       unjoined. The sign-off's extraction then lost the tie cell of one or
+       two tie nets of spare groups in five layouts.
+     - major (sign-off)
+     - Every routed DEF is written again with the same shapes in joining
+       order (``flow/def_paths.py``).
+     - The sign-off's parasitics check passes on release 3.0.
+       ``check-def-paths-bad`` shows a turned path joined and an unknown
+       path statement stopping the rewrite (run record ``layout_3_0.rst``).
 
 The review also recomputed and found sound the 24-bit accumulators, the write
 rate into a filling macro, the line memory's alternate read and write, the read

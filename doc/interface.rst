@@ -15,7 +15,9 @@ start with the prefix of their interface. Budgets are external delays against
 the port's clock, given for inputs and outputs alike, and they bind in the
 ``func`` and ``mbist`` modes. In ``shift`` every port is budgeted at 20 ns (40%
 of the 50 ns test period). Every input is driven by ``sg13g2_buf_4`` and every
-output drives 10 fF.
+output drives 10 fF. The block comes in two speed grades, with the core clock
+at 133 MHz or 160 MHz (Block Specification, section 16). The stream budgets in
+ns are the same in both grades.
 
 1.1 Golden stream
 -----------------
@@ -86,15 +88,24 @@ Port              Dir  Width  Clock         Budget    Function
 ``tap_tms``       in   1      ``tap_tck``   20 ns     test mode select
 ``tap_tdi``       in   1      ``tap_tck``   20 ns     test data in
 ``tap_tdo``       out  1      ``tap_tck``   20 ns     test data out, falling edge
-``scan_mode``     in   1      ``clk``       3.0 ns    scan mode
-``scan_en``       in   1      ``clk``       3.0 ns    scan shift enable
+``scan_mode``     in   1      ``clk``       see text  scan mode
+``scan_en``       in   1      ``clk``       see text  scan shift enable
 ``scan_in``       in   8      chain clock   see text  chain inputs
 ``scan_out``      out  8      chain clock   see text  chain outputs
 ================  ===  =====  ============  ========  ===================================
 
-Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``, so ``scan_in`` and
-``scan_out`` bits 0 to 6 are budgeted at 3.0 ns and bit 7 at 16 ns in ``func``
-and ``mbist``.
+In ``func`` and ``mbist``, ``scan_mode``, ``scan_en`` and the bits of the
+chains on ``clk`` are budgeted at 40% of the core clock period, which depends
+on the speed grade. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``,
+so the budgets in these modes are those of the following table.
+
+=========================================  ==================  ==================
+Ports                                      133 MHz grade       160 MHz grade
+=========================================  ==================  ==================
+``scan_mode``, ``scan_en``                 3.0 ns              2.5 ns
+``scan_in``, ``scan_out`` bits 0 to 6      3.0 ns              2.5 ns
+``scan_in``, ``scan_out`` bit 7            16 ns               16 ns
+=========================================  ==================  ==================
 
 Outside ``shift``, ``scan_out`` shows the last flop of each chain. Some chains
 end on data flops without a reset (accumulators and the ring's data register),
@@ -110,7 +121,7 @@ following table.
 =========  ===  =====  ============================================
 Port       Dir  Width  Function
 =========  ===  =====  ============================================
-``clk``    in   1      core clock, 133 MHz
+``clk``    in   1      core clock, 133 MHz or 160 MHz by speed grade
 ``rst_n``  in   1      core reset, active low, asynchronous
 =========  ===  =====  ============================================
 

@@ -574,14 +574,16 @@ following table.
 Clock         Functional          Scan shift  Reset           Logic
 ============  ==================  ==========  ==============  =========================================
 ``clk``       133 MHz (7.518 ns)  20 MHz      ``rst_n``       datapath, configuration copies, BIST
-                                                              controller
+              or 160 MHz                                      controller
+              (6.250 ns)
 ``ring_clk``  25 MHz              20 MHz      ``ring_rst_n``  register ring
 ``tap_tck``   20 MHz              20 MHz      ``tap_trst_n``  test access port
 ============  ==================  ==========  ==============  =========================================
 
 The core clock has a setup uncertainty of 225 ps and a hold uncertainty of 50
 ps, and timing is met at the slow corner (1.08 V, 125 C) with hold also met at
-the fast corner.
+the fast corner. The core clock's frequency is that of the speed grade
+(section 16), and one layout meets both grades.
 
 10.2 Modes
 ----------
@@ -594,7 +596,7 @@ Mode       Clocks                 Case analysis                                 
 =========  =====================  ===============================================  ===========================
 ``func``   functional             ``scan_mode`` 0, ``scan_en`` 0, BIST enable 0    normal operation
 ``shift``  all three at 50 ns     ``scan_mode`` 1, ``scan_en`` 1                   scan shift on every chain
-``mbist``  functional             ``scan_mode`` 0, ``scan_en`` 0, BIST enable 1    BIST at 133 MHz
+``mbist``  functional             ``scan_mode`` 0, ``scan_en`` 0, BIST enable 1    BIST at the core clock
 =========  =====================  ===============================================  ===========================
 
 10.3 Resets
@@ -738,6 +740,11 @@ East       defect records, below bank B                         67
 South      clock, reset, ring, TAP and scan                     32
 =========  ===================================================  =====
 
+From release 3.0 on, every pin stays where release 2.0 placed it, because
+the positions are the chip's abstract. ``flow/pin_plan.py`` writes them from
+release 2.0's routed DEF into ``flow/pins_2_0.tcl``, which the flow places
+them from. The rules below are those by which release 2.0 placed them.
+
 Each interface's pins form one group, in which every bus lies in bit order
 at one pitch with its handshake ports beside it. Bit 0 lies at the west end
 on the north and south edges and at the south end on the west and east
@@ -812,6 +819,25 @@ routed layout of run ``signoff-2.0`` the mean distance from a load pin to
 the centre of its tie cell is 19.7 um, 1,740 loads lie beyond 30 um and the
 farthest lies 74.4 um away. A tie net carries a constant, so its length
 costs only routing.
+
+The 30 um hold at planning only. In the routed layout the distance that holds
+is the one in the following table, measured on release 3.0 (run
+``signoff-3.0``) by ``flow/tie_distance.tcl`` (``make tie-distance``). The
+layout has no tie cell for the sake of distance.
+
+========================  ==========
+Loads within              Distance
+========================  ==========
+50%                       18.1 um
+90%                       35.0 um
+95%                       40.7 um
+99%                       52.3 um
+All 9,435                 74.4 um
+========================  ==========
+
+A load whose planned group finds no free site within 30 um, such as one that
+global placement left beside a macro, gets a tie cell of its own on the
+nearest free site within 90 um.
 
 11.6 Spare cells
 ----------------
@@ -1013,3 +1039,91 @@ from a report, a review or a failing test, and is listed in the design review
 table. The one such change drops the stream readies at the edge at which BIST
 starts (section 13.2, review row 20). The outline of section 11.1 stays as
 it was fixed at the first freeze.
+
+Release 3.0 is a new layout of release 2.0's RTL and testbench for the speed
+grades of section 16, with no RTL change.
+
+
+16 Speed Grades
+===============
+
+16.1 Grades
+-----------
+
+The block is built as one layout that meets two speed grades, which differ
+only in the core clock. The grades are given in the following table.
+
+===========================  ========================  ========================
+Item                         133 MHz grade             160 MHz grade
+===========================  ========================  ========================
+``clk`` in ``func``          7.518 ns                  6.250 ns
+``clk`` in ``mbist``         7.518 ns                  6.250 ns
+Every clock in ``shift``     50 ns                     50 ns
+``ring_clk``, ``tap_tck``    40 ns, 50 ns              40 ns, 50 ns
+Scan port budget, ``clk``    3.0 ns                    2.5 ns
+Sign-off configuration       ``signoff/gdc.toml``      ``signoff/gdc_160.toml``
+===========================  ========================  ========================
+
+The grades share the outline, the utilization ceiling of 56%, the pins and
+their order, the stream budgets in ns, both uncertainties, hold at the fast
+corner in every mode and the scan shift at 20 MHz. The scan ports are
+budgeted at 40% of the core period in each grade. The constraints take the
+core period from ``GDC_CLK_PERIOD`` (7.518 ns when it is not set), which
+each grade's sign-off configuration sets for ``func`` and ``mbist``. The
+flow closes the layout at 6.250 ns, and the 133 MHz grade is met with the
+slack that the longer period leaves.
+
+Power follows the core clock, so the 160 MHz grade draws about 1.2 times the
+133 MHz grade's power in every workload, with the same ratios between the
+workloads. The limits of section 12 hold in each grade at its own full load.
+
+16.2 Clock tree
+---------------
+
+One tree serves both grades. Its targets were set from release 2.0's tree
+and the first layouts at 6.250 ns before release 3.0's run, and they are
+given in the following table. Arrivals are the midpoints of a pin's early
+and late arrival from the clock port, as the port budgets count them.
+
+=============================================  ===============  ================
+Item                                           Target           Release 3.0
+=============================================  ===============  ================
+``clk`` mean insertion at registers, slow      2.50 ns or less  2.349 ns
+``clk`` mean insertion at registers, fast      1.10 ns or less  1.015 ns
+Spread of register arrivals, slow              0.45 ns or less  0.417 ns
+Latest macro ``A_CLK``, slow                   before the mean  2.152 ns
+Lead of the dispatcher's gates over the mean   0.65 ns or less  0.587 ns
+Lead of the output gates over the mean         0.65 ns or less  0.584 ns
+=============================================  ===============  ================
+
+The release 3.0 figures were measured on the routed layout at each corner by
+``flow/clock_arrivals.tcl`` with the sign-off's parasitics (run
+``signoff-3.0``). The integration notes give them in full.
+
+16.3 Port paths at 6.250 ns
+---------------------------
+
+Port budgets count from the mean clock arrival at the registers. A path
+from an input port therefore has the period less the budget and the setup
+uncertainty inside the block, less the lead of its endpoint's clock over the
+mean. That time at the 160 MHz grade is given in the following table, with
+the mean lead of section 16.2, and the earliest gate of each group leads by
+more (1.059 ns for the dispatcher's root gate, 0.689 ns for the output
+gates).
+
+===================================  ======  =====  ==============
+Path                                 Budget  Lead   Inside block
+===================================  ======  =====  ==============
+``live_*`` to registers              4.1 ns  0      1.925 ns
+``gold_*`` to registers              3.0 ns  0      3.025 ns
+``gold_tvalid``, ``gold_tdest`` to   3.0 ns  0.587  2.438 ns
+the dispatcher's gates
+``defect_tready`` to registers       3.4 ns  0      2.625 ns
+``defect_tready`` to the output      3.4 ns  0.584  2.041 ns
+gates
+``scan_mode``, ``scan_en``,          2.5 ns  0      3.525 ns
+``scan_in`` on ``clk``
+===================================  ======  =====  ==============
+
+The same paths have 1.268 ns more at the 133 MHz grade, except the scan
+ports, whose budget grows with the period and leaves 4.286 ns.

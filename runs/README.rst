@@ -12,7 +12,10 @@ Runs
 ``table.csv`` holds one row for each stage of each run that was judged. The
 columns are given in the following table. Timing is functional timing at both
 corners from the ``timing-*`` targets, or the sign-off figure where the stage
-is ``signoff``.
+is ``signoff``, or that of the sign-off's timing checks alone (``--only
+slack,parasitics``) where it is ``signoff-timing``. Release 3.0's rows give
+the timing of the 160 MHz grade, and a ``final`` row without timing was
+judged on its routed area alone.
 
 ==================  ============================================================
 Column              Content
@@ -77,4 +80,12 @@ Record                   Decision
                          and release run pass
 ``trial_eco.rst``        trial ECO on release 2.0, a spare buffer cut into a
                          net with no cell added, removed, resized or moved
+``timing_plan_3_0.rst``  release 2.0 read at 6.250 ns, first layout at
+                         6.250 ns over the 56% ceiling, plan for release 3.0
+``layout_3_0.rst``       three layouts at 6.250 ns and the settings judged
+                         between them, release 2.0's pins, placement at
+                         7.518 ns, sizing for area and a last repair on the
+                         routed layout, DEF paths in joining order
+``release_3_0.rst``      release 3.0, one layout signed off at 133 and 160
+                         MHz, whole sign-off and release runs pass
 =======================  =======================================================

@@ -56,3 +56,21 @@ signoff-2.0,signoff,1.104,0.000,0.065,,0,1683962
 release-2.0,signoff,1.104,0.000,0.065,,0,1683962
 signoff-2.0b,signoff,1.104,0.000,0.065,,0,1683962
 release-2.0b,signoff,1.104,0.000,0.065,,0,1683962
+read-2.0-160,signoff-timing,-0.164,-1.911,0.065,,,1683962
+attempt-1,signoff-timing,0.269,0.000,0.040,,,1698521
+attempt-2,signoff-timing,0.125,0.000,0.066,,,1699335
+exp-a,final,,,,,,1700792
+exp-b,final,,,,,,1698131
+exp-c,final,,,,,,1694565
+exp-d,final,,,,,,1693598
+exp-e,final,,,,,,1690711
+exp-f,final,,,,,,1693564
+exp-g,signoff-timing,-0.020,-0.029,0.061,,,1690597
+exp-h,final,,,,,,1695755
+exp-i,final,,,,,,1691889
+exp-k,signoff-timing,-0.099,-0.247,0.046,,,1689694
+exp-l,signoff-timing,0.007,0.000,0.053,,,1688971
+exp-n,final,,,,,,1689142
+exp-r,final,,,,,,1691421
+exp-t,signoff-timing,-0.221,-1.262,0.050,,,1686918
+attempt-3,signoff-timing,0.070,0.000,0.057,,,1687551
