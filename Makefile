@@ -53,7 +53,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final eco pin-plan \
         gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad check-def-paths-bad ci-flow early ci \
-        signoff handoff pin-table tie-distance timing-classes picture clean-flow FORCE
+        signoff handoff pin-table tie-distance timing-classes clock-idle picture clean-flow FORCE
 
 all: eco
 
@@ -454,6 +454,26 @@ $(CHECKS)/tie_distance.txt: $(FINAL_DEF) flow/tie_distance.tcl
 	LEFS="$(PICTURE_LEFS)" DEF=$(CURDIR)/$< REPORT=$(CURDIR)/$@ \
 	  openroad -no_init -no_splash -exit flow/tie_distance.tcl > $(CHECKS)/tie_distance.log 2>&1 \
 	  || { tail -5 $(CHECKS)/tie_distance.log; exit 1; }
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Idle clock power
+# ----------------------------------------------------------------------------
+
+# The clock nets that run while every gate is closed, by part of the tree,
+# with their power in the idle run of the 133 MHz grade
+IDLE_DIR := $(POWER_DIR)/133
+
+clock-idle: $(CHECKS)/clock_idle.txt
+
+$(CHECKS)/clock_idle.txt: $(FINAL_DEF) $(IDLE_DIR)/idle.rpt flow/clock_idle.py flow/clock_idle.tcl
+	@mkdir -p $(CHECKS)
+	python3 flow/clock_idle.py $(FINAL_DEF) --lef $(PICTURE_LEFS) --instances $(CHECKS)/clock_idle_cells.txt > $@
+	TYP_LIBS="$(POWER_TYP_LIBS)" ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb SDC=$(FLOW_SDC) GDC_CLK_PERIOD=7.518 \
+	  SPEF=$(FINAL_RESULTS)/6_final.spef WINDOW="$$(cat $(IDLE_DIR)/idle.window)" VCD=$(IDLE_DIR)/idle.vcd \
+	  INSTANCES=$(CHECKS)/clock_idle_cells.txt REPORT=$(CURDIR)/$(CHECKS)/clock_idle_power.txt \
+	  $(call layout,flow/clock_idle.tcl,$(CHECKS)/clock_idle.log)
+	cat $(CHECKS)/clock_idle_power.txt >> $@
 	@cat $@
 
 # ----------------------------------------------------------------------------
