@@ -10,9 +10,10 @@ Hawarden-GDC is handed to the chip as one flat hard block (top module ``gdc``)
 in IHP SG13G2. The die measures 2,145.60 x 1,440.18 um and holds the standard
 cells and 16 SRAM macros. Its signal pins lie on Metal2 and Metal3 at the die
 edge, its supply enters on TopMetal1 at six taps for each rail, and TopMetal2
-is left to the chip. Positions and timing below come from release 2.0's
-routed layout, run ``signoff-2.0``. Release 2.0 is a new layout at the outline
-of releases 1.0 and 1.1, with the changes for the chip given in section 9.
+is left to the chip. Positions and timing below come from release 3.0's
+routed layout, run ``signoff-3.0``. Release 3.0 is a new layout at release
+2.0's outline and abstract, which meets two speed grades, with the core clock
+at 133 MHz or 160 MHz. The changes for the chip are given in section 10.
 
 
 1 Views
@@ -109,11 +110,17 @@ chip's straps must therefore land on the tap straps at those edges.
 The static drop limit of the block is 2% per rail at 1.25 times full-load
 power, which is 1.6% (19 mV of 1.2 V) at the power of the workload run. It
 covers the drop in the block's grid from the taps to the cells. The drop in the
-chip's grid up to the taps is the chip's, and it adds to the block's. In run
-``signoff-2.0``, at the handed-off full load of 86.66 mW (E, section 4), the
-sign-off's drop check gave 0.483% on VDD (5.80 mV) and 0.461% on VSS (5.54
-mV). Static drop scales with current, so at 1.25 times full load it is 0.60% on
-VDD and 0.58% on VSS, against the block's 2%.
+chip's grid up to the taps is the chip's, and it adds to the block's. The
+sign-off's drop check at each grade's handed-off full load (section 4) is
+given in the following table, with the drop at 1.25 times that load, which
+static drop reaches in proportion to the current.
+
+=======  ===========  ==================  ==================  =============
+Grade    Full load    VDD                 VSS                 VDD at 1.25x
+=======  ===========  ==================  ==================  =============
+133 MHz  86.43 mW     0.470% (5.64 mV)    0.459% (5.50 mV)    0.588%
+160 MHz  103.56 mW    0.563% (6.76 mV)    0.549% (6.59 mV)    0.704%
+=======  ===========  ==================  ==================  =============
 
 
 4 Workload Power
@@ -130,47 +137,48 @@ macros. The runs represent these workloads:
   swath.
 - ``+test=half``, a half-width swath with stripes 2 and 3 off.
 
-The figures of ``make check-power`` in run ``signoff-2.0`` are given in the
-following table, in mW at the typical corner (1.20 V, 25 C). Each window is
-given in cycles of ``clk`` at 7.518 ns. The activity source of every run is the
+The figures of ``make check-power`` in run ``signoff-3.0`` are given in the
+following table for each grade, in mW at the typical corner (1.20 V, 25 C).
+Each grade's runs simulate the testbench at its own core clock, so a window
+has the same cycles in both grades. The activity source of every run is the
 value changes of the simulator's run of the testbench on the routed netlist,
 without delays, and every pin was annotated from it. Macro figures count each
 macro clock edge at the Liberty energy of the enable state at that edge, and
 rest on the SRAM Liberty's single-value energies, so they and the totals are
 estimates (E).
 
-============  ================================  ======================  ===========  ===========
-Run           Window                            Standard cells          Macros       Total
-============  ================================  ======================  ===========  ===========
-``workload``  32,784 cycles, live beats 0 to    48.59                   31.19 (E)    79.78 (E)
-              32,767, two bands and their
+============  ================================  =====  ===========  ===========  ===========
+Run           Window                            Grade  Std. cells   Macros       Total
+============  ================================  =====  ===========  ===========  ===========
+``workload``  32,784 cycles, live beats 0 to    133    48.38        31.19 (E)    79.57 (E)
+              32,767, two bands and their       160    58.15        37.52 (E)    95.67 (E)
               closes
-``idle``      3,999 cycles, idle phase          4.28                    0.01 (E)     4.29 (E)
-``half``      15,505 cycles, live beats 0 to    29.15                   15.90 (E)    45.05 (E)
-              8,175, one band and its close
-============  ================================  ======================  ===========  ===========
+``idle``      3,999 cycles, idle phase          133    4.23         0.01 (E)     4.23 (E)
+                                                160    5.05         0.01 (E)     5.05 (E)
+``half``      15,505 cycles, live beats 0 to    133    29.01        15.89 (E)    44.90 (E)
+              8,175, one band and its close     160    34.85        19.12 (E)    53.97 (E)
+============  ================================  =====  ===========  ===========  ===========
 
-Idle standard-cell power is 8.81% of full-load standard-cell power, against a
-limit of 15%, and half-width power with macros is 56.47% of full load, against
-60%. Leakage is 0.012 mW in each run.
+Idle standard-cell power is 8.74% (133 MHz) and 8.67% (160 MHz) of
+full-load standard-cell power, against a limit of 15%, and half-width power
+with macros is 56.44% and 56.42% of full load, against 60%. Power grows
+with the clock by 1.20 in every run, the ratio of the periods.
 
-The power tool's own macro figure for the workload is 13.15 mW. It weighs each
-clock energy of the Liberty by the product of the enables' duties, while every
-macro's clock gate opens only for an access, so the enables are high at 92% of
-a golden macro's clock edges but for only half the time. The chip should plan
-with the counted figure.
+The power tool's own macro figure for the workload is 13.15 mW at 133 MHz and
+15.82 mW at 160 MHz. It weighs each clock energy of the Liberty by the
+product of the enables' duties, while every macro's clock gate opens only
+for an access. The chip should plan with the counted figure, and each
+grade's sign-off configuration adds the difference per macro under
+``[power]`` (0.6637 and 1.4118 mW for a 256x16 and a 256x32 macro at 133
+MHz, 0.8242 and 1.7062 mW at 160 MHz).
 
-The sign-off's power run of the whole workload in run ``signoff-2.0`` puts the
-standard cells at 55.47 mW, 6.9 mW above the figure of the table. Run
-``power-compare`` traced that difference to the sign-off's timer, on a layout
-just before release 2.0's and again on release 2.0's. That timer adds the clock-pin energy group without
-a condition of the scan flip-flops in full to the group of each state, where
-the power runs take it only for the states that no other group names (about
-9.7 mW), and its window of the whole run takes about 2.6 mW off. The full
-load handed off for the supply still takes the larger cell figure with the
-counted macros, 86.66 mW (E). The sign-off configuration adds the counted
-macro power to its own power and drop checks, so its power of 86.66 mW in run
-``signoff-2.0`` is that load, and the drop of section 3 is judged at it.
+The sign-off's power run of the whole workload puts the standard cells
+higher than the table, because its timer adds the clock-pin energy group
+without a condition of the scan flip-flops in full (run record
+``power_compare.rst``). The full load handed off for the supply takes the
+sign-off's figure with the counted macros: 86.43 mW (E) at 133 MHz and
+103.56 mW (E) at 160 MHz, in run ``signoff-3.0``. The drop of section 3 is
+judged at these loads.
 
 
 5 Clocks
@@ -182,68 +190,83 @@ macro power to its own power and drop checks, so its power of 86.66 mW in run
 The block has three clock ports, and the clocks of the constraints carry the
 port names. Their periods are given in the following table.
 
-============  ===================  ==========  ==============
-Clock         Functional           Scan shift  Reset
-============  ===================  ==========  ==============
-``clk``       7.518 ns, 133 MHz    50 ns       ``rst_n``
-``ring_clk``  40 ns, 25 MHz        50 ns       ``ring_rst_n``
-``tap_tck``   50 ns, 20 MHz        50 ns       ``tap_trst_n``
-============  ===================  ==========  ==============
+============  ===================  ===================  ==========  ==============
+Clock         133 MHz grade        160 MHz grade        Scan shift  Reset
+============  ===================  ===================  ==========  ==============
+``clk``       7.518 ns, 133 MHz    6.250 ns, 160 MHz    50 ns       ``rst_n``
+``ring_clk``  40 ns, 25 MHz        40 ns, 25 MHz        50 ns       ``ring_rst_n``
+``tap_tck``   50 ns, 20 MHz        50 ns, 20 MHz        50 ns       ``tap_trst_n``
+============  ===================  ===================  ==========  ==============
+
+The two grades are one layout, signed off against the limits of each. Memory
+BIST runs at the grade's core clock.
 
 Every clock has a setup uncertainty of 225 ps and a hold uncertainty of 50 ps,
 and cell and net delays are derated by 5% early and late. The three clocks are
 asynchronous to each other and may come from unrelated sources. The
 constraints put each clock in a group of its own with its paths kept, and bound
-every crossing to one core period (7.518 ns, or 50 ns in ``shift``) with no
-clock latency and no hold check. In ``func`` and ``mbist``, ``rst_n`` is
+every crossing to one core period (7.518 ns or 6.250 ns by grade, or 50 ns in
+``shift``) with no clock latency and no hold check. In ``func`` and ``mbist``, ``rst_n`` is
 bounded in the same way to one core period from its port.
 
 5.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port to the register clock pins was
-measured with OpenSTA on release 2.0's routed layout (run ``signoff-2.0``) by
-``flow/clock_arrivals.tcl``. Each session read one corner, the routed netlist,
-the parasitics that the sign-off run extracted for that corner and the
-``func`` constraints, with the sign-off's procedures for the port budgets that
-they source. The figure of a register is the midpoint of its
-early and late arrival, as the port budgets use it, and clock gates, macros
-and the spare flops, whose clock is tied, are not counted as registers. The
-results are given in the following table, with the earliest early and the
-latest late arrival beside them (ns).
+One tree serves both grades, so the insertion delays below hold for each.
+They were measured with OpenSTA on release 3.0's routed layout by
+``flow/clock_arrivals.tcl``, one corner a session, with the routed netlist,
+the parasitics that the sign-off's timing run of that layout extracted for
+the corner and the ``func`` constraints, with the sign-off's procedures for
+the port budgets that they source. The figure of a register is the midpoint
+of its early and late arrival, as the port budgets use it, and clock gates,
+macros and the spare flops, whose clock is tied, are not counted as
+registers. The results are given in the following table, with the earliest
+early and the latest late arrival beside them (ns).
 
 ============  =========  ===============  =====  =====  =====  =====  =====
 Clock         Registers  Corner           Min    Mean   Max    Early  Late
 ============  =========  ===============  =====  =====  =====  =====  =====
-``clk``       8,573      slow_1p08V_125C  2.239  2.336  2.694  2.127  2.829
-``clk``       8,573      fast_1p32V_m40C  0.989  1.023  1.142  0.940  1.199
-``ring_clk``  112        slow_1p08V_125C  0.654  0.659  0.662  0.621  0.695
-``ring_clk``  112        fast_1p32V_m40C  0.294  0.299  0.301  0.279  0.316
-``tap_tck``   48         slow_1p08V_125C  0.652  0.663  0.665  0.619  0.699
-``tap_tck``   48         fast_1p32V_m40C  0.295  0.297  0.302  0.280  0.317
+``clk``       8,573      slow_1p08V_125C  2.267  2.349  2.684  2.153  2.818
+``clk``       8,573      typ_1p20V_25C    1.442  1.485  1.675  1.370  1.759
+``clk``       8,573      fast_1p32V_m40C  0.980  1.015  1.127  0.931  1.183
+``ring_clk``  112        slow_1p08V_125C  0.652  0.659  0.663  0.620  0.696
+``ring_clk``  112        typ_1p20V_25C    0.424  0.429  0.432  0.403  0.454
+``ring_clk``  112        fast_1p32V_m40C  0.296  0.302  0.305  0.282  0.320
+``tap_tck``   48         slow_1p08V_125C  0.616  0.629  0.631  0.585  0.663
+``tap_tck``   48         typ_1p20V_25C    0.409  0.412  0.416  0.388  0.437
+``tap_tck``   48         fast_1p32V_m40C  0.290  0.293  0.298  0.275  0.313
 ============  =========  ===============  =====  =====  =====  =====  =====
 
-The means equal the clock arrivals that run ``signoff-2.0`` reported, to the
-digits given. Each macro is clocked from its own gate, and its ``A_CLK`` was
-moved up its branch after the tree was built, so that the macro is clocked
-ahead of the registers that write it. The arrivals at the clock pins of the 16
-macros, measured in the same sessions as the midpoints of their early and late
-arrivals, are given in the following table (ns).
+Each macro is clocked from its own gate, and its ``A_CLK`` was moved up its
+branch after the tree was built, so that the macro is clocked ahead of the
+registers that write it. The arrivals at the clock pins of the 16 macros and
+of the 87 clock gates, measured in the same sessions as the midpoints of
+their early and late arrivals, are given in the following table (ns). The
+gates of the dispatcher and of the defect output take enables from
+``gold_tvalid``, ``gold_tdest`` and ``defect_tready``, and their clocks lead
+the register mean (Block Specification, section 16.3).
 
-==============  ===============  =====  =====  =====
-Macro pin       Corner           Min    Mean   Max
-==============  ===============  =====  =====  =====
-``A_CLK``       slow_1p08V_125C  1.893  2.084  2.163
-``A_CLK``       fast_1p32V_m40C  0.836  0.918  0.958
-``A_BIST_CLK``  slow_1p08V_125C  2.049  2.443  2.635
-``A_BIST_CLK``  fast_1p32V_m40C  0.894  1.049  1.122
-==============  ===============  =====  =====  =====
+=====================  ===============  =====  =====  =====
+Pins                   Corner           Min    Mean   Max
+=====================  ===============  =====  =====  =====
+``A_CLK``              slow_1p08V_125C  1.870  2.079  2.152
+``A_CLK``              typ_1p20V_25C    1.192  1.316  1.362
+``A_CLK``              fast_1p32V_m40C  0.828  0.903  0.935
+``A_BIST_CLK``         slow_1p08V_125C  2.023  2.451  2.625
+``A_BIST_CLK``         typ_1p20V_25C    1.283  1.535  1.634
+``A_BIST_CLK``         fast_1p32V_m40C  0.885  1.037  1.097
+Dispatcher gates (17)  slow_1p08V_125C  1.290  1.762  1.803
+Output gates (17)      slow_1p08V_125C  1.660  1.765  1.969
+All gates (87)         slow_1p08V_125C  1.290  1.759  2.033
+All gates (87)         fast_1p32V_m40C  0.567  0.775  0.890
+=====================  ===============  =====  =====  =====
 
 5.3 Port budgets
 ----------------
 
 The port budgets of the ``func`` and ``mbist`` constraints are given in the
-following table. Each is the maximum external delay of both the inputs and the
+following table. They are the same in both grades, except those of the scan
+ports on ``clk``, which are 40% of the core period. Each is the maximum external delay of both the inputs and the
 outputs of its interface, and every minimum delay is 0.
 
 ====================  ==================================================  ============  ===========
@@ -259,8 +282,8 @@ Register ring         ``ring_rst_n``, ``ring_sdi``, ``ring_shift``,       ``ring
                       ``ring_capture``, ``ring_update``, ``ring_sdo``
 Test access port      ``tap_trst_n``, ``tap_tms``, ``tap_tdi``,           ``tap_tck``   20.0
                       ``tap_tdo``
-Scan, chains 0 to 6   ``scan_mode``, ``scan_en``, ``scan_in[6:0]``,       ``clk``       3.007
-                      ``scan_out[6:0]``
+Scan, chains 0 to 6   ``scan_mode``, ``scan_en``, ``scan_in[6:0]``,       ``clk``       3.007 (133 MHz),
+                      ``scan_out[6:0]``                                                 2.500 (160 MHz)
 Scan, chain 7         ``scan_in[7]``, ``scan_out[7]``                     ``ring_clk``  16.0
 Core reset            ``rst_n``                                           ``clk``       0.0
 ====================  ==================================================  ============  ===========
@@ -271,14 +294,14 @@ input with ``sg13g2_buf_4`` and load every output with 10 fF. The Liberty views
 leave the driving cell out, so that the chip's own drivers are counted once.
 
 Each budget counts from the mean clock arrival at the registers of its clock,
-which is the mean of section 5.2 (2.336 ns for ``clk`` at the slow corner and
-1.023 ns at the fast corner). Once the tree is built, the constraints refer
+which is the mean of section 5.2 (2.349 ns for ``clk`` at the slow corner and
+1.015 ns at the fast corner). Once the tree is built, the constraints refer
 every port delay to the register clock pin nearest that mean at every corner
 (``-reference_pin``), so the budgets follow the tree. The flat constraints of
 the views name the register picked at the slow corner with nominal RC, which
 need not be the one that sign-off picked with its own parasitics. Sign-off holds
 the registers on port paths close to the mean (within 500 ps, since the block
-holds macros), and in run ``signoff-2.0`` they were within 0.242 ns of it.
+holds macros), and in run ``signoff-3.0`` they were within 0.218 ns of it.
 
 For the chip, an input budget is the time from the clock edge at its launching
 register to the block's input pin, and an output budget is the time from the
@@ -368,7 +391,7 @@ the clock pin of its own domain at 20 MHz, so the chip must run ``clk`` and
 ``ring_clk`` at 20 MHz while it shifts. ``scan_mode`` bypasses the core reset
 synchronizer and holds the macro enables low, and ``scan_en`` is the test
 enable of every clock gate. The chains of the routed netlist of run
-``signoff-2.0``, as its scan shift check traced them, are given in the
+``signoff-3.0``, as its scan shift check traced them, are given in the
 following table with the positions of their pins.
 
 =====  ============  =====  ================  =================
@@ -429,19 +452,20 @@ section 4 (Test Access Port) of the Hawarden-GDC Interface Specification.
 
 Each mode has constraints of its own, and each creates all three clocks. The
 modes are given in the following table, with the worst slack of run
-``signoff-2.0`` over all paths (setup at the slow corner, hold at the fast
-corner). The BIST enable is a register of the BIST controller, set by case
-analysis in the constraints and not by a port.
+``signoff-3.0`` over all paths (setup at the slow corner at each grade, hold
+at the fast corner, which does not depend on the grade). The BIST enable is
+a register of the BIST controller, set by case analysis in the constraints
+and not by a port.
 
-=========  ======================  ===================  ====================================  ========  ========
-Mode       Views                   Clocks               Case analysis                         Setup     Hold
-=========  ======================  ===================  ====================================  ========  ========
-``func``   ``gdc_func_133.sdc``,   functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.104    +0.065
+=========  ======================  ===================  ====================================  =========  =========  ========
+Mode       Views                   Clocks               Case analysis                         Setup 133  Setup 160  Hold
+=========  ======================  ===================  ====================================  =========  =========  ========
+``func``   ``gdc_func_133.sdc``,   functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.338     +0.070     +0.058
            ``gdc_func_160.sdc``                         BIST enable 0
-``shift``  ``gdc_shift.sdc``       all three at 50 ns   ``scan_mode`` 1, ``scan_en`` 1        +4.287    +0.086
-``mbist``  ``gdc_mbist_133.sdc``,  functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.104    +0.071
+``shift``  ``gdc_shift.sdc``       all three at 50 ns   ``scan_mode`` 1, ``scan_en`` 1        +4.341     +4.341     +0.058
+``mbist``  ``gdc_mbist_133.sdc``,  functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.338     +0.070     +0.057
            ``gdc_mbist_160.sdc``                        BIST enable 1
-=========  ======================  ===================  ====================================  ========  ========
+=========  ======================  ===================  ====================================  =========  =========  ========
 
 
 8 Release 1.1
@@ -540,24 +564,75 @@ File                Release 1.1         Release 2.0         Change
 ==================  ==================  ==================  ====================================
 
 
-10 Known Limits and Open Items
+10 Release 3.0
+==============
+
+Release 3.0 is a new layout of release 2.0's RTL at release 2.0's outline
+and abstract, which meets two speed grades. The following changes concern
+the chip:
+
+- The core clock may run at 133 MHz (7.518 ns) or 160 MHz (6.250 ns), and
+  memory BIST at the same clock. Each grade was signed off on the same
+  layout against its own limits (section 5.1).
+- The scan ports on ``clk`` are budgeted at 40% of the core period in
+  ``func`` and ``mbist``, 3.007 ns at 133 MHz and 2.500 ns at 160 MHz
+  (section 5.3). The stream budgets are unchanged in both grades.
+- The constraints of ``func`` and ``mbist`` come as one file for each grade
+  (``gdc_func_133.sdc``, ``gdc_func_160.sdc``, ``gdc_mbist_133.sdc`` and
+  ``gdc_mbist_160.sdc``), and ``gdc_shift.sdc`` serves both (section 1). One
+  set of Liberty views serves both grades.
+- The mean insertion delay of ``clk`` is 2.349 ns at the slow corner and
+  1.015 ns at the fast corner (section 5.2), against 2.336 and 1.023 ns in
+  release 2.0, so the chip's tree must reach the ``clk`` port 13 ps earlier
+  (slow) and 8 ps later (fast) relative to the chip's registers than for
+  release 2.0.
+- The full load is 20% higher at 160 MHz (section 4), and the drop at 1.25
+  times that load is 0.70% (section 3).
+
+The pins, their order, shapes and layers, the outline, the obstruction and
+the supply taps are release 2.0's (``make check-abstract``). The abstract's
+file differs from release 2.0's only in the antenna figures of the pins,
+which follow the wiring inside the block. The views of release 3.0 are
+compared with release 2.0's in the following table, by the first 16 digits
+of their SHA-256 checksums.
+
+======================  ==================  ==================  ====================================
+File                    Release 2.0         Release 3.0         Change
+======================  ==================  ==================  ====================================
+``gdc.gds``             8caca51f17068f77    64d7a30326171432    new layout
+``gdc.lef``             bc2f40a5221d72e7    825980e5fead0a9c    antenna figures of the pins only
+``gdc.v``               a02b58a842951ee7    49e49037cb8d03d0    new netlist of the same RTL
+``gdc_nom.spef``        b8daf6e31c5211e3    9704a3d3d70c95f8    new layout
+``gdc_slow.lib``        c00df473eb281e80    95cde35311d20efc    new layout, same pins
+``gdc_typ.lib``         d1fe7c762dc533db    b7dbf73c87ae5ab1    new layout, same pins
+``gdc_fast.lib``        a3e312dae771acae    6fe9178e1bb2acfd    new layout, same pins
+``gdc_func.sdc``        da7da63135e15dfa                        now one file for each grade
+``gdc_func_133.sdc``                        10b9c804303b1420    ``func`` at 7.518 ns
+``gdc_func_160.sdc``                        e3f814b7d0ddcb67    ``func`` at 6.250 ns
+``gdc_mbist.sdc``       edf43e9cb7f4602b                        now one file for each grade
+``gdc_mbist_133.sdc``                       4fd126d0d0674a4c    ``mbist`` at 7.518 ns
+``gdc_mbist_160.sdc``                       b1e09fe6b5c022a1    ``mbist`` at 6.250 ns
+``gdc_shift.sdc``       f06d992f6a0d179a    c5e5a4a197d05992    reference registers of the budgets
+======================  ==================  ==================  ====================================
+
+
+11 Known Limits and Open Items
 ==============================
 
 The block has these known limits:
 
 - The timing views come from the layout tool's own timer, which times some
   cells differently from the sign-off's timer. The views check of release
-  2.0 (``make check-views``) finds 10 of 796 port figures beyond its
-  tolerance of 10 ps, all of them hold figures at ``gold_tdest[1:0]``,
-  ``gold_tvalid``, ``live_tvalid`` and ``tap_tms`` at the slow and the fast
-  corner. There the views are up to 41 ps pessimistic in hold at the slow
-  corner and up to 16 ps at the fast corner. Every other figure agrees within
-  the tolerance, setup within 3.1 ps.
+  3.0 (``make check-views``) finds 9 port figures beyond its tolerance of 10
+  ps, all of them hold figures: at ``gold_tdest[1:0]``, ``gold_tvalid``,
+  ``live_tvalid`` and ``tap_tms`` at the slow corner and the same but
+  ``live_tvalid`` at the fast corner. There the views are up to 41 ps
+  pessimistic in hold at the slow corner and up to 16 ps at the fast corner.
 - The views rest on nominal RC, since the kit's extraction rules hold one
   model. Sign-off times the slow corner at 1.12 and the fast corner at 0.88
   times that capacitance.
 - Three of the 30 mutants (11, 21 and 29) and three of the 20 control
-  mutants (93, 100 and 110) of run ``signoff-2.0`` survive the testbench,
+  mutants (93, 100 and 110) of run ``signoff-3.0`` survive the testbench,
   where 26 and 14 must be caught. Mutant 11 skips BIST on one golden macro
   and still reports a pass, which only a fault forced inside the block would
   show. Mutants 21 and 100 change only the cycles at which the readies fall,
@@ -567,12 +642,12 @@ The block has these known limits:
   when the wait is not reached, but a design change that moves the lanes by a
   cycle would need the sequence tuned again.
 - Power figures come from zero-delay simulation, so glitch power is left out.
-  The standard-cell figures of the power runs and of the sign-off differ by
-  6.9 mW, because the sign-off's timer counts the clock-pin energy of the
-  scan flip-flops on a different reading of the Liberty (section 4). The
-  larger is handed off.
+  The standard-cell figures of the power runs and of the sign-off differ,
+  because the sign-off's timer counts the clock-pin energy of the scan
+  flip-flops on a different reading of the Liberty (section 4). The larger
+  is handed off.
 - The GDS holds no fill, and the kit's density rules fail on the block
-  alone. The global densities of release 2.0's GDS view are 13.5% to 27.0%
+  alone. The global densities measured on release 2.0's GDS view were 13.5% to 27.0%
   on Metal1 to Metal5, 16.6% on TopMetal1 and 33.6% on Activ, against
   minimums of 35% (25% on TopMetal1). The chip's fill must cover the block's area, and the block's
   timing was signed off without fill.
