@@ -134,3 +134,18 @@ for identifier \tie_hi_189!``). The tie plan now names the net
 The trial was judged by the frozen and equivalence checks alone. Its timing,
 routing and layout checks were not run through the sign-off, and its
 netlist was not simulated.
+
+7 Release 3.0
+=============
+
+The trial now runs on release 3.0's routed layout (variant ``eco``), and
+``make trial-eco trial-signoff`` was run again on the working checkout's
+build of commit 071d47b, whose routed DEF equals that of run
+``signoff-3.0``. It took the same spare buffer as on release 2.0
+(``spare_13_buf_1`` in ``u_config.live_threshold_q[9]``, 54.4 um from the
+net), and the sign-off ended with the frozen check at ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 and
+``nets_rerouted`` 3, and the equivalence check passing. The trial's own
+timing after the change, at the 160 MHz grade's period on the router's
+nominal extraction, read 0.137 ns of setup and 0.080 ns of hold for the
+whole design. ``doc/figures/trial_eco.png`` is drawn from this run.
