@@ -74,3 +74,7 @@ exp-n,final,,,,,,1689142
 exp-r,final,,,,,,1691421
 exp-t,signoff-timing,-0.221,-1.262,0.050,,,1686918
 attempt-3,signoff-timing,0.070,0.000,0.057,,,1687551
+signoff-3.0,signoff,1.338,0.000,0.057,,0,1687551
+signoff-3.0-160,signoff,0.070,0.000,0.057,,0,1687551
+release-3.0,signoff,1.338,0.000,0.057,,0,1687551
+release-3.0-160,signoff,0.070,0.000,0.057,,0,1687551
