@@ -38,12 +38,13 @@ module gdc_tb;
   localparam int CODE_SLACK     = 4;
   localparam int MIN_HEIGHT     = 8;
   localparam int BIST_ROW       = 5;
-  localparam int BIST_HOLD      = 10;
+  localparam int BIST_SETTLE    = 2 * ROW_LIMIT + 3;
   localparam int BIST_START     = 3;
   localparam int BIST_EDGES     = 8;
   localparam int FRAMING_BEATS  = 8;
   localparam int FRAMING_WAIT   = 2000;
   localparam real RING_HALF_NS  = 20.0;
+  localparam real TAP_HALF_NS   = 25.0;
 
   localparam logic [31:0] IDCODE          = 32'h16DC_0001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
@@ -262,7 +263,7 @@ module gdc_tb;
 
   initial begin
     #11.7;
-    forever #25.0 tap_tck = ~tap_tck;
+    forever #(TAP_HALF_NS) tap_tck = ~tap_tck;
   end
 
   // ==========================================================================
@@ -2154,8 +2155,49 @@ module gdc_tb;
     wait_staged();
   endtask
 
+  // Rising edge of tap_tck in Update-DR of MBIST_CTRL with the run bit shifted in, and the clk
+  // edges after it. BIST starts at edge BIST_START, and both readies must be low from the next
+  // edge on until the run bit is cleared. Each port is sampled as a handshake sees it, before the
+  // edge.
+  task automatic bist_update_edge(output logic [3:0] seen [BIST_EDGES]);
+    tap_tms = 1'b0;
+    @(posedge tap_tck);
+    $display("run bit set at %0t, cycle %0d", $realtime, cycle);
+    for (int edge_number = 1; edge_number <= BIST_EDGES; edge_number++) begin
+      @(posedge clk);
+      seen[edge_number - 1] = {gold_tvalid, gold_tready, live_tvalid, live_tready};
+      if (edge_number == BIST_START) begin
+        @(negedge clk);
+        bist_window = 1'b1;
+      end
+    end
+    @(negedge tap_tck);
+  endtask
+
+  // Run bit shifted in and the scan left in Update-DR, with the capture checked
+  task automatic bist_shift_run_bit(input bit pause);
+    logic bit_out;
+    logic captured;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b1, captured);
+    if (captured !== 1'b0) begin
+      report_error("MBIST_CTRL captured the run bit as set before the memory test");
+    end
+    if (pause) begin
+      tap_step(1'b0, 1'b0, bit_out);
+      bist_pause();
+      tap_step(1'b1, 1'b0, bit_out);
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+  endtask
+
+  // With the core idle since power-on, gold_tready is high until BIST starts
   task automatic bist_run();
     logic [31:0] result;
+    logic [3:0]  seen [BIST_EDGES];
 
     // Bypass register
     phase = "bypass";
@@ -2168,10 +2210,14 @@ module gdc_tb;
 
     // Start, then poll until done
     phase = "memory test";
-    tap_instruction(IR_MBIST_CTRL);
-    tap_data(1, 32'h1, result);
-    repeat (2) @(negedge tap_tck);
-    bist_window = 1'b1;
+    bist_shift_run_bit(1'b0);
+    bist_update_edge(seen);
+    for (int edge_number = 1; edge_number <= BIST_START; edge_number++) begin
+      if (!seen[edge_number - 1][2]) begin
+        report_error($sformatf("memory test with the core idle: gold_tready low before clk edge %0d after the run bit, before BIST starts at edge %0d",
+                               edge_number, BIST_START));
+      end
+    end
     bist_wait_done();
     bist_clear();
     bist_core_reset();
@@ -2181,72 +2227,91 @@ module gdc_tb;
   // Memory test started during traffic
   // ==========================================================================
 
-  // The run bit is set while both streams offer beats and both readies are high. The data scan
-  // rests in Pause-DR while the golden source holds back, so that every lane FIFO drains and
-  // gold_tready stays high across the start. The golden source offers again from the tap_tck
-  // cycle before the Update-DR edge. BIST starts at the third clk edge after that edge, and from
-  // that edge on both readies must be low, so the handshake at the fourth edge is the first that
-  // must not happen. Each port is sampled as a handshake sees it, before the edge.
+  int bist_settle_from;
+
+  // The live source stops before live row BIST_ROW and the golden source before golden row
+  // BIST_ROW + 4. Golden rows up to BIST_ROW + 3 may start once live row BIST_ROW - 1 is
+  // complete, so every golden beat sent is decoded, and live rows BIST_ROW and BIST_ROW + 1 find
+  // their whole windows. Once a lane has taken beats of row BIST_ROW + 3, it has at most that row
+  // and the rest of the one before left to decode, at one code a cycle, so BIST_SETTLE cycles
+  // after both stops every lane FIFO is empty, every window word is in place and the output
+  // queue is empty. Both readies must then be high, and they stay high while neither source
+  // offers. The scan rests in Pause-DR until then.
+  task automatic bist_pause();
+    logic bit_out;
+    while (cycle < bist_settle_from + BIST_SETTLE) begin
+      tap_step(1'b0, 1'b0, bit_out);
+    end
+    @(posedge clk);
+    $display("sources stopped before live row %0d and golden row %0d from cycle %0d, readies %b and %b at cycle %0d",
+             BIST_ROW, BIST_ROW + 4, bist_settle_from, gold_tready, live_tready, cycle);
+    if (!gold_tready || !live_tready) begin
+      report_error($sformatf("memory test in traffic not reached: gold_tready %b and live_tready %b %0d cycles after both sources stopped before live row %0d, expected both high",
+                             gold_tready, live_tready, BIST_SETTLE, BIST_ROW));
+    end
+  endtask
+
+  // Both sources offer again from the first clk edge after the Update-DR edge. Three golden beats
+  // of row BIST_ROW + 4 fit the four entries of any lane FIFO and wait there, and the first four
+  // live beats of row BIST_ROW have their windows. Each port therefore takes a beat at edges 1 to
+  // BIST_START and could take a fourth at the next edge if BIST did not stop it.
   task automatic bist_in_traffic();
-    logic        bit_out;
-    logic        captured;
     logic [3:0]  seen [BIST_EDGES];
+    int          gold_stop;
+    int          live_stop;
     int          gold_held;
     int          live_held;
+    realtime     update_edge;
 
     phase = "traffic before the memory test";
-    gold_limit = swath_gold_start[1];
-    live_limit = swath_live_start[1];
+    gold_stop = gold_row_first(0, BIST_ROW + 4);
+    live_stop = swath_live_start[0] + BIST_ROW * swath_row_beats[0];
+    gold_limit = gold_stop;
+    live_limit = live_stop;
     last_progress = cycle;
     traffic_on = 1'b1;
     gold_run = 1'b1;
     live_run = 1'b1;
-    wait (live_index >= swath_live_start[0] + BIST_ROW * swath_row_beats[0]);
+    while (live_index < live_stop || gold_index < gold_stop) begin
+      @(posedge clk);
+      if (cycle - last_progress > longint'(BIST_SETTLE)) begin
+        report_error($sformatf("memory test in traffic not reached: no beat taken for %0d cycles with %0d of %0d golden and %0d of %0d live beats before the stops",
+                               BIST_SETTLE, gold_index, gold_stop, live_index, live_stop));
+        finish_run();
+      end
+    end
+    bist_settle_from = int'(cycle);
 
     // Run bit shifted in, scan held in Pause-DR
     phase = "memory test in traffic";
     @(negedge tap_tck);
-    tap_instruction(IR_MBIST_CTRL);
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b1, 1'b1, captured);
-    tap_step(1'b0, 1'b0, bit_out);
-    if (captured !== 1'b0) begin
-      report_error("MBIST_CTRL captured the run bit as set before the memory test");
-    end
-    gold_run = 1'b0;
-    repeat (BIST_HOLD) tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
+    bist_shift_run_bit(1'b1);
+    update_edge = $realtime + TAP_HALF_NS;
 
-    // Update-DR edge
-    tap_tms = 1'b0;
-    gold_run = 1'b1;
-    @(posedge tap_tck);
+    // Sources armed at the clk falling edge before the one that offers at edge 1
+    @(negedge clk);
+    while ($realtime + 1.5 * period_ns <= update_edge) begin
+      @(negedge clk);
+    end
+    #(period_ns * 0.1);
+    gold_limit = swath_gold_start[1];
+    live_limit = swath_live_start[1];
     traffic_on = 1'b0;
     records_checked = 1'b0;
-    $display("run bit set at %0t, cycle %0d", $realtime, cycle);
-    for (int edge_number = 1; edge_number <= BIST_EDGES; edge_number++) begin
-      @(posedge clk);
-      seen[edge_number - 1] = {gold_tvalid, gold_tready, live_tvalid, live_tready};
-    end
-    @(negedge clk);
-    bist_window = 1'b1;
+
+    bist_update_edge(seen);
     gold_held = gold_index;
     live_held = live_index;
-
     for (int edge_number = 1; edge_number <= BIST_EDGES; edge_number++) begin
       if (edge_number <= BIST_START && seen[edge_number - 1] != 4'b1111) begin
-        report_error($sformatf("valid and ready %b (golden) and %b (live) before clk edge %0d after the run bit, not both offered and ready up to the start",
+        report_error($sformatf("memory test in traffic: valid and ready %b (golden) and %b (live) before clk edge %0d after the run bit, not both offered and ready up to the start",
                                seen[edge_number - 1][3:2], seen[edge_number - 1][1:0], edge_number));
       end
       if (edge_number > BIST_START && (seen[edge_number - 1][2] || seen[edge_number - 1][0])) begin
-        report_error($sformatf("valid and ready %b (golden) and %b (live) before clk edge %0d after the run bit, after BIST started at edge %0d",
+        report_error($sformatf("memory test in traffic: valid and ready %b (golden) and %b (live) before clk edge %0d after the run bit, after BIST started at edge %0d",
                                seen[edge_number - 1][3:2], seen[edge_number - 1][1:0], edge_number, BIST_START));
       end
     end
-    @(negedge tap_tck);
 
     bist_wait_done();
 
