@@ -139,6 +139,14 @@ It is high when every lane FIFO will have a free entry in the next cycle, the
 core is out of reset and BIST is not running. The worst code needs a gapless
 stream to keep the sustained rate.
 
+The configuration of a swath must be staged before the first golden beat of
+that swath is sent. Golden row 0 of a swath starts only after that beat has
+been accepted, so the swath takes the configuration staged by then, however
+long the streams pause between swaths. Swaths can also follow one another on
+both streams without a pause. This holds after a swath staged with a height
+below 8 rows as well, because such a swath is 8 rows long on both streams and
+the golden side then stays within one swath of the live side.
+
 2.2 Live swath
 --------------
 
@@ -237,7 +245,10 @@ Bits     Field               Function
 51:38                        zero
 =======  ==================  =======================================================
 
-After a swath, ``OFFSET_X`` and ``OFFSET_Y`` hold the offset at which its last
+Within a swath, ``OFFSET_X`` and ``OFFSET_Y`` change to the offset of a band
+when its first beat is compared. While the live stream pauses before that
+beat, they hold the offset of the band before, even once the band close has
+refined the new one. After a swath, they hold the offset at which its last
 band was compared until the next swath's first beat, which returns them to 0.
 That offset was refined from the band before the last. ``BEST_SUM`` holds the
 smallest sum of the swath's last close, which is the last band's own when that
@@ -335,7 +346,12 @@ section 10.3.
    * - A sticky error raised in the cycle in which ``CLEAR`` is staged
      - The new error is kept, because a clear removes only the errors set
        before it. CONFIG raised by the word that carries the clear is also
-       kept.
+       kept. The core stages a word at the third rising edge of ``clk``
+       after the rising edge of ``ring_clk`` that samples ``ring_update``
+       while the handshake is idle. A live beat that breaks a framing rule sets LIVE_FRAMING at the
+       second ``clk`` edge after the edge that accepts it, so a beat
+       accepted at the first ``clk`` edge after that ``ring_clk`` edge
+       sets it in the cycle of the clear.
    * - ``defect_tready`` low while a record is due
      - The record waits in the output queue, in order, and none is lost. When
        the queue passes its credit limit, ``live_tready`` falls, and the
