@@ -238,6 +238,7 @@ module gdc_tb;
   int          ring_ticket   = 0;
   int          ring_serving  = 0;
   int          restage_swath = -1;
+  int          paused_swath  = -1;
   bit          clear_next    = 1'b0;
   bit          shorts_done   = 1'b0;
   int          configured    = 0;
@@ -959,6 +960,8 @@ module gdc_tb;
       end
       if (s == restage_swath) begin
         restage(s);
+      end else if (s == paused_swath) begin
+        configure_after_end(s);
       end else begin
         configure(s);
       end
@@ -1650,18 +1653,36 @@ module gdc_tb;
   // Band offsets in status
   // ==========================================================================
 
-  // Where the offset changes, the live source stops before the band's first beat, and that beat
-  // is offered one clk cycle after the capture command is taken. The core samples the status
-  // within four clk cycles of the command, and the new offset comes into use four edges after
-  // the beat is accepted, so the capture must still show the previous band's offset.
+  // Where the offset changes, the live source stops before the band's first beat. A whole status
+  // capture then passes in the pause, while no beat of the band has been taken, and it must show
+  // the offset of the band before. Once live_tready is high, a second capture is started and the
+  // band's first beat is offered at the next clk edge, so it is taken at the second clk edge
+  // after the ring_clk edge that samples the command. The core samples the status within four
+  // clk cycles of that edge, and the compare stage selects the new offset four edges after the
+  // beat is taken, so this capture must still show the offset of the band before, although the
+  // new one is in use before the ring takes the word.
   task automatic capture_before_band(input int first_beat, input logic [9:0] expected, input int band);
     logic [51:0] status;
+    longint command_cycle;
+    int waited;
 
     live_limit = first_beat;
     wait (live_index >= first_beat);
+    ring_read(status);
+    if (status[9:0] !== expected) begin
+      report_error($sformatf("status captured in the pause before band %0d shows offset %s, expected %s from the band before",
+                             band, offset_text(status[9:0]), offset_text(expected)));
+    end
+
+    waited = 0;
+    while (!live_tready && waited < 2 * ROW_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
     ring_acquire();
     ring_capture = 1'b1;
     @(posedge ring_clk);
+    command_cycle = cycle;
     @(posedge clk);
     live_limit = live_count;
     @(negedge ring_clk);
@@ -1669,6 +1690,10 @@ module gdc_tb;
     ring_settle();
     ring_shift_out(status);
     ring_release();
+    if (live_index <= first_beat || accept_cycle[first_beat] != command_cycle + 2) begin
+      report_error($sformatf("status capture at the first beat of band %0d not reached: the beat was not taken at the second clk edge after the command",
+                             band));
+    end
     if (status[9:0] !== expected) begin
       report_error($sformatf("status captured before band %0d shows offset %s, expected %s from the band before",
                              band, offset_text(status[9:0]), offset_text(expected)));
@@ -1796,8 +1821,38 @@ module gdc_tb;
     stage_config(swath_config[0][35:32], int'(swath_config[0][50:36]), 1'b0, 1'b0);
   endtask
 
-  // A swath staged below 8 rows must run exactly 8 and leave CONFIG low. The sources keep
-  // running, so the next swath may start before this one's last record leaves.
+  // Before the paused swath, the golden source waits for the record that ends the swath before,
+  // and only then is the swath staged. The live side has then compared every row that golden row
+  // 0 of the swath waits for, so only the missing first golden beat of the swath holds that row,
+  // and the configuration must stay staged until the beat is sent.
+  task automatic configure_after_end(input int swath);
+    logic [51:0] value;
+    logic [51:0] status;
+
+    wait (record_swath >= swath);
+    phase = $sformatf("pause before swath %0d", swath);
+    $display("golden source paused before swath %0d from the end of swath %0d at cycle %0d", swath, swath - 1, cycle);
+    value = swath_config[swath];
+    value[51] = value[51] | clear_next;
+    clear_next = 1'b0;
+    ring_write(value);
+    ring_read(status);
+    if (status[37] !== 1'b1) begin
+      report_error($sformatf("configuration of swath %0d taken with no golden beat of it sent, after swath %0d ended",
+                             swath, swath - 1));
+    end
+    repeat (ROW_LIMIT) @(posedge clk);
+    ring_read(status);
+    if (status[37] !== 1'b1) begin
+      report_error($sformatf("configuration of swath %0d taken within %0d cycles with no golden beat of it sent, after swath %0d ended",
+                             swath, ROW_LIMIT, swath - 1));
+    end
+    phase = $sformatf("configuring swath %0d", swath);
+  endtask
+
+  // A swath staged below 8 rows must run exactly 8 and leave CONFIG low. Swaths follow each
+  // other without a pause, so the next swath may start before this one's last record leaves,
+  // except before the paused swath.
   task automatic short_swath_ends();
     logic [51:0] status;
     int packets;
@@ -1978,12 +2033,10 @@ module gdc_tb;
   endtask
 
   // A clear whose update is sampled at a ring_clk edge, with a misplaced live_tlast taken near
-  // it. The ring's request passes a two-stage synchronizer, so the core stages the word at the
-  // third clk edge after that ring_clk edge. A beat taken at the first clk edge after the ring
-  // edge raises LIVE_FRAMING at that same third edge, because the port register and the framing
-  // check each add a cycle. The beat taken one edge earlier raises it before the clear, so the
-  // clear removes it. These cycles follow the design's own pipeline, and a change there moves
-  // the edge at which the error and the clear meet.
+  // it. The core stages the word at the third clk edge after that ring_clk edge, and a beat sets
+  // LIVE_FRAMING at the second clk edge after the one that takes it. A beat taken at the first
+  // clk edge after the ring edge therefore raises the error in the cycle of the clear, which
+  // must keep it. The beat taken one edge earlier raises it before the clear, which removes it.
   task automatic live_clear_meets_error(input int shift, input logic expected);
     logic [51:0] value;
     realtime update_edge;
@@ -2463,6 +2516,11 @@ module gdc_tb;
       "band_shift": begin
         random_ready = 1'b1;
         live_flip[swath_live_start[0]] = 2'b10;
+        for (int s = swath_count - 1; s > 0; s--) begin
+          if (int'(swath_config[s - 1][50:36]) < MIN_HEIGHT) begin
+            paused_swath = s;
+          end
+        end
         start_traffic(1'b1);
         fork
           short_swath_ends();
