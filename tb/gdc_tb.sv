@@ -134,6 +134,11 @@ module gdc_tb;
     .scan_out      (scan_out)
   );
 
+`ifdef GDC_PROBES
+  // Internal checks of the probe build
+  gdc_gate_probes u_gate_probes ();
+`endif
+
   // ==========================================================================
   // Vectors from the reference model
   // ==========================================================================
