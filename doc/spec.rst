@@ -500,6 +500,39 @@ capture register, opened by a functional or a BIST access, and its enables are
 low whenever it has no access. All gates use the kit's latch-based gate cell
 (``sg13g2_slgcp_1``) with its test enable on ``scan_en``.
 
+The idle and half-width power targets (section 12.3) rest on the gates being
+shut, which means that the gated clock has no rising edge, in the cycles given
+below. The block is idle from the 64th ``clk`` cycle of a stretch in which the
+core and the TAP are out of reset, no beat is offered on either stream,
+``defect_tvalid``, ``ring_update`` and ``ring_capture`` are low, the BIST run
+bit is clear, and every swath whose first golden beat has been offered has sent
+its last record. The 64 cycles cover a ring handshake (8 ``ring_clk`` cycles,
+section 7.1) at either speed grade. A lane is disabled in a swath when its bit
+is clear in the swath's lane enable mask, after an invalid mask has been
+replaced (section 7.2). When the cycles of the following table apply, the gates
+that it names are shut.
+
+==============================  ================================================
+Gates                           Shut
+==============================  ================================================
+Every gate of the block         while the block is idle
+Lane k and its line memory      in a swath that disables lane k, from the
+                                swath's first live beat until the first golden
+                                beat of the next swath is offered, and already
+                                from the swath's first golden beat when the
+                                swath before it also disabled lane k or the
+                                swath is the first after a core reset
+Golden macros of half A         in the cycles in which the row above shuts both
+                                lanes 0 and 1
+Golden macros of half B         in the cycles in which the row above shuts both
+                                lanes 2 and 3
+==============================  ================================================
+
+A lane's gate may pass clock edges for up to 16 cycles after a core reset ends,
+so its rule starts at the 16th cycle. A half-width swath with mask 0011 thus
+leaves lanes 2 and 3, their line memories and the six macros of half B without
+a clock edge for the whole swath.
+
 
 9 Memories
 ==========
