@@ -84,3 +84,11 @@ files     = ["tb/gdc_tb.sv", "tb/gdc_gate_probes.sv"]
 defines   = ["GDC_PROBES"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=idle", "+test=half", "+test=reset_ring"]
+
+# BIST on the RTL: a clean run, then a stuck read data bit in each of the 16
+# macros in turn, each of which only that macro's fail bit may report
+[[extra_bench]]
+top       = "gdc_bist_tb"
+files     = ["tb/gdc_bist_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+scope=rtl +fault_sweep"]

@@ -6,7 +6,6 @@
 
 module gdc_bist_tb;
 
-  localparam real CLK_PERIOD  = 7.518;
   localparam real RING_PERIOD = 40.0;
   localparam real TCK_PERIOD  = 50.0;
 
@@ -82,8 +81,12 @@ module gdc_bist_tb;
   // ==========================================================================
 
   longint clk_cycles = 0;
+  real    clk_period = 7.518;
 
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   always @(posedge clk) clk_cycles++;
 
@@ -102,12 +105,15 @@ module gdc_bist_tb;
   // ==========================================================================
 
   // A stuck bit on the read data of one macro, forced on the model's output
-  // so that every read of that macro sees it
-  logic fault_value = 1'b1;
+  // so that every read of that macro sees it. Netlists name the macros by
+  // escaped names. Elsewhere a fault module bound into each macro model
+  // forces its own output, which serves the RTL and flattened netlists alike
+  logic fault_value  = 1'b1;
+  int   fault_target = -1;
 
   task automatic force_fault(input int index);
-    case (index)
 `ifdef NETLIST
+    case (index)
       0:  force dut.\lane[0].u_mem.u_macro .A_DOUT[FAULT_BIT] = fault_value;
       1:  force dut.\lane[1].u_mem.u_macro .A_DOUT[FAULT_BIT] = fault_value;
       2:  force dut.\lane[2].u_mem.u_macro .A_DOUT[FAULT_BIT] = fault_value;
@@ -124,27 +130,32 @@ module gdc_bist_tb;
       13: force dut.\slot[3].u_gold_b.u_macro .A_DOUT[FAULT_BIT] = fault_value;
       14: force dut.\slot[4].u_gold_b.u_macro .A_DOUT[FAULT_BIT] = fault_value;
       15: force dut.\slot[5].u_gold_b.u_macro .A_DOUT[FAULT_BIT] = fault_value;
-`else
-      0:  force dut.lane[0].u_mem.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      1:  force dut.lane[1].u_mem.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      2:  force dut.lane[2].u_mem.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      3:  force dut.lane[3].u_mem.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      4:  force dut.slot[0].u_gold_a.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      5:  force dut.slot[1].u_gold_a.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      6:  force dut.slot[2].u_gold_a.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      7:  force dut.slot[3].u_gold_a.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      8:  force dut.slot[4].u_gold_a.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      9:  force dut.slot[5].u_gold_a.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      10: force dut.slot[0].u_gold_b.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      11: force dut.slot[1].u_gold_b.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      12: force dut.slot[2].u_gold_b.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      13: force dut.slot[3].u_gold_b.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      14: force dut.slot[4].u_gold_b.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-      15: force dut.slot[5].u_gold_b.u_macro.A_DOUT[FAULT_BIT] = fault_value;
-`endif
       default: $fatal(1, "no macro %0d", index);
     endcase
+`else
+    if (index < 0 || index >= MACROS) begin
+      $fatal(1, "no macro %0d", index);
+    end
+    fault_target = index;
+`endif
   endtask
+
+`ifndef NETLIST
+  bind RM_IHPSG13_1P_256x16_c2_bm_bist gdc_bist_fault_16 u_fault ();
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist gdc_bist_fault_32 u_fault ();
+
+  // Every macro must have its fault module, numbered as the TAP numbers it
+  int fault_sites [MACROS];
+
+  initial begin
+    #1;
+    for (int m = 0; m < MACROS; m++) begin
+      if (fault_sites[m] != 1) begin
+        report($sformatf("macro %0d has %0d fault modules, not 1", m, fault_sites[m]));
+      end
+    end
+  end
+`endif
 
   // ==========================================================================
   // Test access port
@@ -205,46 +216,13 @@ module gdc_bist_tb;
   // Run
   // ==========================================================================
 
-  initial begin
-    int          fault_macro;
-    logic [15:0] expected_fail;
-    logic [31:0] idcode;
+  // One BIST run from Run-Test-Idle: start, poll, check the result against
+  // the expected fail bits, then clear the run bit and with it the result
+  task automatic bist_once(input logic [15:0] expected_fail, output longint bist_cycles);
     logic [31:0] control;
     logic [31:0] status;
     longint      start_cycle;
-    longint      bist_cycles;
     int          polls;
-    string       scope;
-
-    scope = "netlist";
-    void'($value$plusargs("scope=%s", scope));
-
-    // A fault names its macro, and the expected fail bits follow from it
-    // unless they are given
-    fault_macro   = -1;
-    expected_fail = '0;
-    void'($value$plusargs("fault_value=%d", fault_value));
-    if ($value$plusargs("fault_macro=%d", fault_macro)) begin
-      force_fault(fault_macro);
-      expected_fail = 16'd1 << fault_macro;
-      $display("bit %0d of macro %0d read data stuck at %b", FAULT_BIT, fault_macro, fault_value);
-    end
-    void'($value$plusargs("expect_fail=%h", expected_fail));
-
-    // Resets
-    repeat (4) @(negedge tap_tck);
-    rst_n      = 1'b1;
-    ring_rst_n = 1'b1;
-    tap_trst_n = 1'b1;
-    repeat (4) @(negedge tap_tck);
-    tap_tms = 1'b0;
-    @(negedge tap_tck);
-
-    // IDCODE is selected after the TAP reset
-    tap_data(32, '0, idcode);
-    if (idcode !== IDCODE_VALUE) begin
-      report($sformatf("IDCODE read %h, not %h", idcode, IDCODE_VALUE));
-    end
 
     // Start and poll
     tap_instruction(MBIST_CTRL);
@@ -286,12 +264,78 @@ module gdc_bist_tb;
     if (status[17:0] !== '0) begin
       report($sformatf("status %h after the run bit was cleared", status[17:0]));
     end
+  endtask
+
+  initial begin
+    int          fault_macro;
+    logic [15:0] expected_fail;
+    logic [31:0] idcode;
+    longint      bist_cycles;
+    string       scope;
+    bit          sweep;
+
+    scope = "netlist";
+    void'($value$plusargs("scope=%s", scope));
+    sweep = $test$plusargs("fault_sweep");
+
+    // A fault names its macro, and the expected fail bits follow from it
+    // unless they are given
+    fault_macro   = -1;
+    expected_fail = '0;
+    void'($value$plusargs("fault_value=%d", fault_value));
+    if ($value$plusargs("fault_macro=%d", fault_macro)) begin
+      force_fault(fault_macro);
+      expected_fail = 16'd1 << fault_macro;
+      $display("bit %0d of macro %0d read data stuck at %b", FAULT_BIT, fault_macro, fault_value);
+    end
+    void'($value$plusargs("expect_fail=%h", expected_fail));
+
+    // Resets
+    repeat (4) @(negedge tap_tck);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
+    repeat (4) @(negedge tap_tck);
+    tap_tms = 1'b0;
+    @(negedge tap_tck);
+
+    // IDCODE is selected after the TAP reset
+    tap_data(32, '0, idcode);
+    if (idcode !== IDCODE_VALUE) begin
+      report($sformatf("IDCODE read %h, not %h", idcode, IDCODE_VALUE));
+    end
+
+    bist_once(expected_fail, bist_cycles);
+
+    // The sweep repeats BIST with a fault in each macro in turn, stuck at 0
+    // on even macros and at 1 on odd ones, and only that macro may fail
+    if (sweep) begin
+`ifdef NETLIST
+      report("the fault sweep needs the bound fault modules, which netlist runs leave out");
+`else
+      if (fault_macro >= 0) begin
+        report("a fault sweep takes no fixed fault");
+      end
+      for (int m = 0; m < MACROS; m++) begin
+        longint cycles;
+
+        fault_value = 1'(m % 2);
+        force_fault(m);
+        $display("bit %0d of macro %0d read data stuck at %b", FAULT_BIT, m, fault_value);
+        bist_once(16'd1 << m, cycles);
+        fault_target = -1;
+      end
+`endif
+    end
 
     if (errors == 0) begin
-      $display("BIST PASS  %s, %0d macros, fail bits %h as expected, done after %0d clk cycles",
-               scope, MACROS, expected_fail, bist_cycles);
+      $display("BIST PASS  %s, %0d macros, fail bits %h as expected%s, done after %0d clk cycles",
+               scope, MACROS, expected_fail, sweep ? ", then each macro's fault caught by its own fail bit" : "",
+               bist_cycles);
+      $display("BENCH PASS");
     end else begin
       $display("BIST FAIL  %s, %0d errors", scope, errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end
@@ -301,4 +345,94 @@ module gdc_bist_tb;
     $fatal(1, "BIST run did not finish");
   end
 
+  // ==========================================================================
+  // Macro numbers
+  // ==========================================================================
+
+  function automatic bit has_part(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The TAP numbers the line memories 0 to 3, half A's macros 4 to 9 and
+  // half B's 10 to 15, by slot
+  function automatic int macro_number(input string path);
+    for (int i = 0; i < 6; i++) begin
+      if (i < 4 && has_part(path, $sformatf("lane[%0d].u_mem.u_macro", i))) begin
+        return i;
+      end
+      if (has_part(path, $sformatf("slot[%0d].u_gold_a.u_macro", i))) begin
+        return 4 + i;
+      end
+      if (has_part(path, $sformatf("slot[%0d].u_gold_b.u_macro", i))) begin
+        return 10 + i;
+      end
+    end
+    return -1;
+  endfunction
+
 endmodule
+
+`ifndef NETLIST
+
+// ============================================================================
+// Faults bound into the macro models
+// ============================================================================
+
+module gdc_bist_fault_16;
+
+  localparam int FAULT_BIT = 5;
+
+  int number;
+  bit forced = 1'b0;
+
+  initial begin
+    number = gdc_bist_tb.macro_number($sformatf("%m"));
+    if (number >= 0) begin
+      gdc_bist_tb.fault_sites[number]++;
+    end
+  end
+
+  always @(gdc_bist_tb.fault_target) begin
+    if (gdc_bist_tb.fault_target == number) begin
+      force RM_IHPSG13_1P_256x16_c2_bm_bist.A_DOUT[FAULT_BIT] = gdc_bist_tb.fault_value;
+      forced = 1'b1;
+    end else if (forced) begin
+      release RM_IHPSG13_1P_256x16_c2_bm_bist.A_DOUT[FAULT_BIT];
+      forced = 1'b0;
+    end
+  end
+
+endmodule
+
+module gdc_bist_fault_32;
+
+  localparam int FAULT_BIT = 5;
+
+  int number;
+  bit forced = 1'b0;
+
+  initial begin
+    number = gdc_bist_tb.macro_number($sformatf("%m"));
+    if (number >= 0) begin
+      gdc_bist_tb.fault_sites[number]++;
+    end
+  end
+
+  always @(gdc_bist_tb.fault_target) begin
+    if (gdc_bist_tb.fault_target == number) begin
+      force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[FAULT_BIT] = gdc_bist_tb.fault_value;
+      forced = 1'b1;
+    end else if (forced) begin
+      release RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[FAULT_BIT];
+      forced = 1'b0;
+    end
+  end
+
+endmodule
+
+`endif
