@@ -60,6 +60,17 @@ def drop_port_reset(graph, text, port):
     return reconnect(text, inst, "RESET_B", "1'b1")
 
 
+def open_gate(graph, text, name):
+    # The gate cell of the named clock gate gets its enable tied high, so
+    # its clock runs in every cycle
+    plain = name.strip("\\ ")
+    for inst in graph.instances:
+        if inst.name.strip("\\ ") == plain + ".u_cell" and "GATE" in inst.pins:
+            print(f"{name}: enable of {inst.cell} {inst.name} tied high")
+            return reconnect(text, inst, "GATE", "1'b1")
+    sys.exit(f"spoil_netlist: no gate cell of {name}")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -72,6 +83,7 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--bypass-scan", type=int, metavar="CHAIN", help="take the middle flop off a chain")
     group.add_argument("--drop-reset", metavar="PORT", help="remove the reset of the flop behind an output")
+    group.add_argument("--open-gate", metavar="GATE", help="tie the enable of a clock gate high")
     args = parser.parse_args()
 
     text, instances, aliases = read_netlist(args.netlist)
@@ -79,8 +91,10 @@ def main():
 
     if args.bypass_scan is not None:
         text = bypass_scan_flop(graph, text, args.bypass_scan)
-    else:
+    elif args.drop_reset is not None:
         text = drop_port_reset(graph, text, args.drop_reset)
+    else:
+        text = open_gate(graph, text, args.open_gate)
 
     with open(args.output, "w") as output:
         output.write(text)

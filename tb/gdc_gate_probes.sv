@@ -254,7 +254,8 @@ module gdc_gate_probes;
 
   // Every gate must be watched, the idle rule must have held for some
   // cycles, and each lane or half that a swath of the case disables must
-  // have been checked
+  // have been checked. The testbench's verdict is the last line of a
+  // passing run, so the counts follow it only on a miss or on request
   final begin
     int misses;
     logic [3:0] disabled;
@@ -289,9 +290,11 @@ module gdc_gate_probes;
         misses++;
       end
     end
-    $display("clock gate probes: %0d gates, idle rule held %0d cycles, disabled lanes checked %0d %0d %0d %0d cycles, halves %0d %0d",
-             gates_enrolled, quiet_checked, lane_checked[0], lane_checked[1], lane_checked[2], lane_checked[3],
-             half_checked[0], half_checked[1]);
+    if (misses != 0 || $test$plusargs("probe_counts")) begin
+      $display("clock gate probes: %0d gates, idle rule held %0d cycles, disabled lanes checked %0d %0d %0d %0d cycles, halves %0d %0d",
+               gates_enrolled, quiet_checked, lane_checked[0], lane_checked[1], lane_checked[2], lane_checked[3],
+               half_checked[0], half_checked[1]);
+    end
     if (misses != 0) begin
       $display("BENCH FAIL clock gate probes missed %0d of their cases", misses);
       $error("clock gate probes incomplete");
