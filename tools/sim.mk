@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk  Poppy runs of scan shift, reset and memory BIST
+# sim.mk  Poppy runs of scan shift, reset, memory BIST and clock gates
 # ============================================================================
 
 SIM_EXE     := $(shell command -v poppy)
@@ -25,7 +25,7 @@ NETLIST_SPOIL := python3 scripts/spoil_netlist.py
 
 comma := ,
 
-.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-bist check-bist-bad
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-bist check-bist-bad check-gates check-gates-bad
 
 # ----------------------------------------------------------------------------
 # Run and verdict
@@ -151,3 +151,46 @@ check-bist-bad: $(SIM_NETLIST) | $(SIM_DIR)
 	missing=$$?; \
 	grep -s -h -m 1 "fail bits" $(SIM_DIR)/bist_bad_unexpected.log $(SIM_DIR)/bist_bad_missing.log; \
 	$(call sim_verdict,$@,[ $$unexpected -ne 0 ] && [ $$missing -ne 0 ] && grep -q "fail bits 0200$(comma) expected 0000" $(SIM_DIR)/bist_bad_unexpected.log && grep -q "fail bits 0000$(comma) expected 0200" $(SIM_DIR)/bist_bad_missing.log,unexpected and missing fail bits caught)
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+GATE_RUNS     := idle half reset_ring
+GATE_NETLISTS := $(NETLIST) $(SIM_NETLIST)
+
+# $(call gate_verdict,LOG): the run passed, with no error of the probes
+gate_verdict = { [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(1) && ! grep -q -E "BENCH FAIL|^ERROR" $(1); }
+
+# The testbench's probe build on the synthesized and the final netlist, in
+# the runs where the clock gate rules of the specification apply
+check-gates: $(GATE_NETLISTS) | $(SIM_DIR)
+	@test -x "$(SIM_EXE)"
+	@rm -f $(SIM_DIR)/$@.txt $(SIM_DIR)/gates_*.log
+	@start=$$(date +%s); \
+	passed=0; \
+	for netlist in $(GATE_NETLISTS); do \
+	  for run in $(GATE_RUNS); do \
+	    log=$(SIM_DIR)/gates_$$(basename $$netlist .v)_$$run.log; \
+	    $(call sim_run,gdc_tb,$$netlist tb/gdc_gate_probes.sv,+define+GDC_PROBES +test=$$run +probe_counts,$$log); \
+	    status=$$?; \
+	    if $(call gate_verdict,$$log); then passed=$$((passed + 1)); word=pass; else word=FAIL; fi; \
+	    echo "$$netlist $$run $$word: $$(grep -s -m 1 "^clock gate probes" $$log)"; \
+	    grep -s -m 3 -E "^ERROR|BENCH FAIL" $$log; \
+	  done; \
+	done; \
+	$(call sim_verdict,$@,[ $$passed -eq 6 ],gate rules held in $$passed of 6 runs)
+
+# Lane 0's gate enable is tied high in a copy of the final netlist, so its
+# clock runs while the block is idle
+check-gates-bad: $(SIM_NETLIST) | $(SIM_DIR)
+	@test -x "$(SIM_EXE)"
+	@rm -f $(SIM_DIR)/$@.txt $(SIM_DIR)/gates_bad.v
+	@start=$$(date +%s); \
+	$(NETLIST_SPOIL) $(SIM_NETLIST) $(SIM_DIR)/gates_bad.v $(SIM_PORT_MODELS) --open-gate "lane[0].u_lane.u_gate"; \
+	spoilt=$$?; \
+	$(call sim_run,gdc_tb,$(SIM_DIR)/gates_bad.v tb/gdc_gate_probes.sv,+define+GDC_PROBES +test=idle,$(SIM_DIR)/gates_bad.log); \
+	status=$$?; \
+	grep -s -m 1 "clock gate lane" $(SIM_DIR)/gates_bad.log; \
+	$(call sim_verdict,$@,[ $$spoilt -eq 0 ] && ! $(call gate_verdict,$(SIM_DIR)/gates_bad.log) \
+	  && grep -q "clock gate lane.0..u_lane.u_gate pulsed" $(SIM_DIR)/gates_bad.log,open lane gate caught)
