@@ -422,7 +422,7 @@ ci:
 # runs/signoff.csv, which the release runs' record check then compares with.
 # The two runs share the cores, and the second starts two minutes later so
 # that they never write that file at once
-OWN_CHECKS      ?= check-floorplan-final check-abstract check-scan check-reset check-bist \
+OWN_CHECKS      ?= check-floorplan-final check-abstract check-scan check-reset check-bist check-gates \
                    check-power check-drop check-antenna
 SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS    := build/signoff
