@@ -504,10 +504,12 @@ The idle and half-width power targets (section 12.3) rest on the gates being
 shut, which means that the gated clock has no rising edge, in the cycles given
 below. The block is idle from the 64th ``clk`` cycle of a stretch in which the
 core and the TAP are out of reset, no beat is offered on either stream,
-``defect_tvalid``, ``ring_update`` and ``ring_capture`` are low, the BIST run
-bit is clear, and every swath whose first golden beat has been offered has sent
-its last record. The 64 cycles cover a ring handshake (8 ``ring_clk`` cycles,
-section 7.1) at either speed grade. A lane is disabled in a swath when its bit
+``defect_tvalid`` is low, the BIST run bit is clear, and every swath whose
+first golden beat has been offered has sent its last record, provided that 16
+``ring_clk`` cycles have also passed since the last ``ring_update`` or
+``ring_capture`` and since the end of the last core or ring reset. The 16
+``ring_clk`` cycles cover an update deferred behind a handshake in progress
+and its own handshake (section 7.1). A lane is disabled in a swath when its bit
 is clear in the swath's lane enable mask, after an invalid mask has been
 replaced (section 7.2). When the cycles of the following table apply, the gates
 that it names are shut.
@@ -528,10 +530,10 @@ Golden macros of half B         in the cycles in which the row above shuts both
                                 lanes 2 and 3
 ==============================  ================================================
 
-A lane's gate may pass clock edges for up to 16 cycles after a core reset ends,
-so its rule starts at the 16th cycle. A half-width swath with mask 0011 thus
-leaves lanes 2 and 3, their line memories and the six macros of half B without
-a clock edge for the whole swath.
+A lane's gate may pass clock edges for some cycles after a core reset ends, so
+its rule starts at the 32nd ``clk`` cycle after ``rst_n`` rises. A half-width
+swath with mask 0011 thus leaves lanes 2 and 3, their line memories and the six
+macros of half B without a clock edge for the whole swath.
 
 
 9 Memories

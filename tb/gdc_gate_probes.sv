@@ -32,7 +32,8 @@ module gdc_gate_probes;
   // ==========================================================================
 
   localparam int QUIET_CYCLES = 64;
-  localparam int RESET_CYCLES = 16;
+  localparam int RING_CYCLES  = 16;
+  localparam int RESET_CYCLES = 32;
   localparam int QUIET_MIN    = 32;
   localparam int GATES        = 87;
 
@@ -136,6 +137,8 @@ module gdc_gate_probes;
   bit          gold_row0     = 1'b0;
   int          reset_age     = 0;
   int          quiet_age     = 0;
+  int          ring_age      = 0;
+  bit          quiet         = 1'b0;
   logic [3:0]  gold_mask     = 4'b1111;
   logic [3:0]  previous_mask = 4'b1111;
   logic [3:0]  lane_off      = 4'b0000;
@@ -187,10 +190,10 @@ module gdc_gate_probes;
 
     // Idle
     event_seen = !gdc_tb.rst_n || !gdc_tb.tap_trst_n || gdc_tb.gold_tvalid || gdc_tb.live_tvalid
-               || gdc_tb.defect_tvalid || gdc_tb.ring_update || gdc_tb.ring_capture
-               || swaths_ended < gold_swath + 1;
+               || gdc_tb.defect_tvalid || swaths_ended < gold_swath + 1;
     quiet_age = event_seen ? 0 : quiet_age + 1;
-    if (quiet_age >= QUIET_CYCLES) begin
+    quiet = quiet_age >= QUIET_CYCLES && ring_age >= RING_CYCLES;
+    if (quiet) begin
       quiet_checked++;
     end
 
@@ -212,6 +215,17 @@ module gdc_gate_probes;
     end
   end
 
+  // A deferred ring update waits for the handshake in progress and then
+  // runs its own, and a handshake waits while the core is in reset, so the
+  // ring is idle 16 ring_clk cycles after its last command or reset
+  always @(posedge gdc_tb.ring_clk) begin
+    if (!gdc_tb.rst_n || !gdc_tb.ring_rst_n || gdc_tb.ring_update || gdc_tb.ring_capture) begin
+      ring_age = 0;
+    end else if (ring_age < RING_CYCLES) begin
+      ring_age++;
+    end
+  end
+
   // Gates that pulsed at the last rising edge, judged half a cycle later
   always @(negedge gdc_tb.clk) begin
     for (int id = 0; id < GATES; id++) begin
@@ -219,9 +233,10 @@ module gdc_gate_probes;
       string rule;
 
       off = 1'b0;
-      if (pulsed[id] && quiet_age >= QUIET_CYCLES) begin
+      if (pulsed[id] && quiet) begin
         off = 1'b1;
-        rule = $sformatf("%0d cycles after the last beat, record, ring transfer or reset", quiet_age);
+        rule = $sformatf("in idle, %0d cycles after the last beat, record or reset and %0d ring_clk cycles after the last ring command or reset",
+                         quiet_age, ring_age);
       end else if (pulsed[id] && (gate_kind[id] == KIND_LANE || gate_kind[id] == KIND_MEMORY)
                    && lane_off[gate_index[id]]) begin
         off = 1'b1;
