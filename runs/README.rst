@@ -88,4 +88,6 @@ Record                   Decision
                          routed layout, DEF paths in joining order
 ``release_3_0.rst``      release 3.0, one layout signed off at 133 and 160
                          MHz, whole sign-off and release runs pass
+``probes.rst``           clock gate rules and BIST of every macro checked on
+                         the RTL by extra benches, mutants 11 and 93 caught
 =======================  =======================================================
