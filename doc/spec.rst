@@ -209,7 +209,12 @@ disabled lane ignores the row start. Each lane holds one pending row start, so
 the start of row g is issued while the lanes still parse row g-1. A lane begins
 the pending row in the cycle after the last code of its current packet, while
 the last words of that row still drain to the golden buffer, so a lane decodes
-one pixel in every cycle across row boundaries. The start of row g is issued
+one pixel in every cycle across row boundaries. This holds wherever the last
+code of a row ends, also when it crosses into the packet's last beat and the
+lane takes the next row's first beat in the cycle of that code. A swath of any
+span therefore takes one row in 512 cycles in steady state while the golden
+stream keeps the lane FIFOs supplied, and in a swath of one stripe that lane
+alone sets the rate. The start of row g is issued
 once every lane can take a start and no lane still owes words of a row older
 than g-1. The golden buffer follows each lane's write row by the word index,
 because word 127 ends a lane's row. The lanes are therefore at most one row

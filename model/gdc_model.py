@@ -32,6 +32,8 @@ K_START = 2
 K_MAX = 7
 ESCAPE_QUOTIENT = 8
 ESCAPE_LENGTH = 16
+SHORT_CODE_FIRST = 32
+SHORT_CODE_STEP = 64
 
 SUM_LIMIT = 1 << 24
 DIFF_MASK = 0x1FF
@@ -225,15 +227,30 @@ class Packet:
     code_bits: int
 
 
-def encode_row(residuals, force_escape=False):
+# With force_escape, short_codes codes are still written in the normal form of
+# 8 bits, each at k = 7 with m < 128 and followed by an escape, which returns k
+# to 7. Each one moves the row's end 8 bits earlier.
+def encode_row(residuals, force_escape=False, short_codes=0):
     bits = []
     ends = []
     k = K_START
-    for m in residuals.tolist():
-        if force_escape:
+    values = residuals.tolist()
+    short = set()
+    position = SHORT_CODE_FIRST
+    while len(short) < short_codes:
+        if position >= len(values) - 2:
+            raise ValueError("row has room for %d short codes, not %d" % (len(short), short_codes))
+        if values[position] < 1 << K_MAX:
+            short.add(position)
+            position += SHORT_CODE_STEP
+        else:
+            position += 1
+    for index, m in enumerate(values):
+        if force_escape and index not in short:
             bits.extend(ESCAPE_CODES[m])
             quotient = ESCAPE_QUOTIENT
         else:
+            assert not force_escape or (k == K_MAX and QUOTIENTS[k][m] == 0)
             bits.extend(NORMAL_CODES[k][m])
             quotient = QUOTIENTS[k][m]
         ends.append(len(bits))
@@ -253,8 +270,12 @@ def unpack_bits(beats):
     return np.unpackbits(words.view(np.uint8), bitorder="little")
 
 
+# force_escape is a flag, or for escapes with short codes the count of short
+# codes in each row
 def encode_stripe(stripe_pixels, force_escape=False):
     residuals = stripe_residuals(stripe_pixels)
+    if isinstance(force_escape, tuple):
+        return [encode_row(row, True, short) for row, short in zip(residuals, force_escape)]
     return [encode_row(row, force_escape) for row in residuals]
 
 

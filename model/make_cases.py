@@ -123,6 +123,7 @@ class Swath:
     shifts: list = field(default_factory=list)
     stripe_beats: dict = field(default_factory=dict)
     boundary: list = field(default_factory=list)
+    last_code_crossing: dict = field(default_factory=dict)
 
 
 def shifted_swath(seed, height, enable, thresholds, band_shifts, defect_count,
@@ -169,7 +170,21 @@ def case_worst():
     config = model.Config((0, 255, 40, 40), 0b1111, height, 0)
     swath = Swath(golden, live, config, (True,) * 4, defects, [(0, 0)])
     swath.stripe_beats = {stripe: model.BEATS_PER_STRIPE for stripe in range(model.STRIPES)}
-    return [swath]
+
+    # Stripe 3 alone, whose lane sets the row rate. Seven short codes end a
+    # row of 128 beats with a code that crosses into its last beat, and eight
+    # end a row at 127 beats, which moves the next row to the other half of
+    # the lane's bit buffer. The rows alternate, so the crossing codes start
+    # in either half.
+    lane_span = model.span_of(0b1000)
+    lane_golden = wafer_pattern(rng, height)
+    lane_live, lane_defects = live_image(lane_golden, lane_span, height, [(0, 0)], rng, 4)
+    lane_config = model.Config((40, 40, 40, 40), 0b1000, height, 0)
+    rows = (8, 7) * (height // 2)
+    lane = Swath(lane_golden, lane_live, lane_config, (True, True, True, rows), lane_defects, [(0, 0)])
+    lane.stripe_beats = {3: [model.BEATS_PER_STRIPE - int(short == 8) for short in rows]}
+    lane.last_code_crossing = {3: [short == 7 for short in rows]}
+    return [swath, lane]
 
 
 def case_uneven():
@@ -275,9 +290,14 @@ def check_stream(name, swath, result):
             assert beats <= model.BEATS_PER_STRIPE, \
                 "%s: stripe %d row %d exceeds 16 bits a pixel" % (name, stripe, row)
             if stripe in swath.stripe_beats:
-                assert beats == swath.stripe_beats[stripe], \
-                    "%s: stripe %d row %d sends %d beats, wants %d" % (
-                        name, stripe, row, beats, swath.stripe_beats[stripe])
+                wanted = swath.stripe_beats[stripe]
+                wanted = wanted[row] if isinstance(wanted, list) else wanted
+                assert beats == wanted, \
+                    "%s: stripe %d row %d sends %d beats, wants %d" % (name, stripe, row, beats, wanted)
+            if stripe in swath.last_code_crossing:
+                crossing = (packet.ends[-2] // model.BEAT_BITS) != ((packet.ends[-1] - 1) // model.BEAT_BITS)
+                assert crossing == swath.last_code_crossing[stripe][row], \
+                    "%s: stripe %d row %d last code crossing %s" % (name, stripe, row, crossing)
             if stripe in swath.stripe_beats and beats == 16:
                 assert packet.code_bits == 1024, "%s: stripe %d row %d not at 2 bits a pixel" % (
                     name, stripe, row)

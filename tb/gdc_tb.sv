@@ -1220,6 +1220,30 @@ module gdc_tb;
     end
   endtask
 
+  // A swath narrower than full width at the worst code takes its rate from the lanes. Each lane
+  // decodes one pixel in every cycle across its row ends, so the rows must still keep 512 cycles.
+  task automatic check_lane_rate(input int swath);
+    int first;
+    int rows;
+    longint span;
+    int row_cycles;
+
+    if (swath >= swath_count || swath_row_beats[swath] == 512 || swath_height[swath] <= 2 * STEADY_ROW) begin
+      report_error($sformatf("case %s has no swath %0d narrower than full width with steady rows", case_name, swath));
+      return;
+    end
+    rows = swath_height[swath] - 2 * STEADY_ROW;
+    first = swath_live_start[swath] + STEADY_ROW * swath_row_beats[swath];
+    span = accept_cycle[first + rows * swath_row_beats[swath]] - accept_cycle[first];
+    row_cycles = int'((span + longint'(rows) - 1) / longint'(rows));
+    $display("row rate %0d cycles a row over rows %0d to %0d of swath %0d, %0d beats a row", row_cycles, STEADY_ROW,
+             swath_height[swath] - STEADY_ROW, swath, swath_row_beats[swath]);
+    if (row_cycles > ROW_LIMIT) begin
+      report_error($sformatf("rows of swath %0d, %0d beats wide, take %0d cycles, more than the %0d of lanes that lose no cycle at a row end",
+                             swath, swath_row_beats[swath], row_cycles, ROW_LIMIT));
+    end
+  endtask
+
   task automatic report_latency(input bit report_figure);
     if (report_figure) begin
       $display("FIGURE latency_cycles %0d", latency_max);
@@ -2376,6 +2400,9 @@ module gdc_tb;
         wait_records();
         final_status();
         check_row_rate(1'b0, swath_row_beats[0] == 512);
+        if (test_name == "worst") begin
+          check_lane_rate(1);
+        end
         report_latency(1'b0);
       end
 
