@@ -158,6 +158,79 @@ The record format is given in the Hawarden-GDC Block Specification, section
 section 2.2. Once ``defect_tvalid`` is high, the record is held until it is
 accepted, except at a core reset.
 
+2.4 Golden framing error
+------------------------
+
+A golden framing error is a packet that ends before its lane has decoded 512
+pixels from it (Hawarden-GDC Block Specification, section 3.6). The lane sets
+the sticky GOLD_FRAMING error and takes the rest of its row from the beats of
+its stripe that follow, which belong to the next packet. Once the row's 512th
+pixel is decoded, the lane discards the rest of the packet in which that pixel
+ends, up to and including its ``gold_tlast`` beat, and begins its next row
+with the packet after it. A packet of 512 pixels that a lane begins at its
+first beat therefore sets no error. A lane holds at most six beats (four in
+its FIFO and two in its bit buffer), so GOLD_FRAMING is set at the latest at
+the edge at which the golden port takes the sixth beat of that stripe after
+the short packet's ``gold_tlast`` beat.
+
+From the first golden framing error until the next core reset the golden image
+is undefined. The ports, the records and the status word then behave as given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Behaviour until the core reset
+   * - ``gold_tready``
+     - As in section 2.1. The lanes take beats as they decode, whatever
+       packet a beat belongs to.
+   * - ``live_tready``
+     - As in the Hawarden-GDC Block Specification, section 4.3. The golden
+       words are counted as the lanes write them, 128 for each row of a lane.
+   * - Records
+     - Each accepted live beat gives at most one record, in beat order and
+       with the latency of the Hawarden-GDC Block Specification, section 2.2,
+       and a record is held until it is accepted (section 2.3). The row and
+       beat fields are those of the beat. The golden pixels are undefined
+       values from 0 to 255, so each difference is the live pixel less such a
+       value, and each mask bit follows its difference and the stripe's
+       threshold (Block Specification, section 6.2). Which beats give a record
+       is therefore undefined, except that the last beat of a swath always
+       gives one.
+   * - ``defect_tlast``
+     - Set on the record of the last beat of a swath and on no other.
+   * - End of a swath
+     - A swath ends as in normal operation while the rows of every lane take
+       the packets that the source sent for them. A lane that has discarded
+       the rest of a packet needs one packet of its stripe more than the
+       source sends for the swath, so the last live beats of the swath wait
+       for a packet of that stripe from a later swath. When the next swath
+       does not enable that stripe, its golden beats can fill the other lane
+       FIFOs ahead of that packet, and both streams then stop. The block is
+       therefore not certain to end a swath after a golden framing error, and
+       only a core reset ends such a wait.
+   * - GOLD_FRAMING
+     - Sticky. A configuration word with CLEAR clears it (section 3.2), and
+       each later golden framing error sets it again.
+   * - LIVE_FRAMING and CONFIG
+     - As in section 3.3, set by their own events only.
+   * - ``OFFSET_X`` and ``OFFSET_Y``
+     - Undefined, within plus or minus 8 quarter pixels.
+   * - ``BEST_SUM``
+     - Undefined.
+   * - STAGED and the configuration
+     - As in section 3.1. A word is staged and STAGED is set, and the golden
+       side takes the word when it starts row 0 of the next swath.
+   * - Register ring and TAP
+     - Not affected.
+   * - Core reset
+     - Ends the error with the outcome of the Block Specification, section
+       10.3. Every status bit reads 0, each lane begins with the next packet,
+       which must be row 0 of a swath, and the golden image is defined again
+       from that swath on.
+
 
 3 Register Ring
 ===============
@@ -230,6 +303,7 @@ Bits     Field               Function
 9:5      ``OFFSET_Y``        y offset in use, as ``OFFSET_X``
 33:10    ``BEST_SUM``        smallest sum of the most recent band close
 34       ``GOLD_FRAMING``    sticky, a golden packet ended before 512 pixels
+                             (section 2.4)
 35       ``LIVE_FRAMING``    sticky, ``live_tlast`` or ``live_tuser`` misplaced
 36       ``CONFIG``          sticky, an invalid lane enable mask was staged
 37       ``STAGED``          a staged configuration has not yet been taken by a

@@ -177,12 +177,10 @@ k < 7, and stays the same otherwise.
 A lane decodes exactly 512 pixels from each stripe row and discards the rest of
 the packet up to and including its ``gold_tlast`` beat. A packet that ends
 before 512 pixels are decoded sets the sticky GOLD_FRAMING error. The lane then
-takes the missing pixels from the following beats, and the golden image stays
-undefined until the block is reset. The ports carry on as before:
-``gold_tready`` follows the lane FIFOs, and live beats are accepted and give
-records, which are undefined until the reset. The lane stays out of step with
-the packets, so a later packet of that stripe can set GOLD_FRAMING again, and
-a CLEAR staged before the reset need not leave it clear.
+takes the missing pixels from the beats that follow, and the golden image is
+undefined until the next core reset. What the ports and the status word show
+from the error to the reset is given in the Hawarden-GDC Interface
+Specification, section 2.4.
 
 
 4 Golden Buffer

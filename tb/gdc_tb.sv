@@ -43,6 +43,8 @@ module gdc_tb;
   localparam int BIST_EDGES     = 8;
   localparam int FRAMING_BEATS  = 8;
   localparam int FRAMING_WAIT   = 2000;
+  localparam int LANE_BEATS     = 6;
+  localparam int OFFSET_LIMIT   = 8;
   localparam real RING_HALF_NS  = 20.0;
 
   localparam logic [31:0] IDCODE          = 32'h16DC_0001;
@@ -243,6 +245,12 @@ module gdc_tb;
 
   bit          records_checked = 1'b1;
   int          gold_cut        = -1;
+  int          gold_skip       = -1;
+  bit          framing_records = 1'b0;
+  int          framing_record  = -1;
+  int          framing_count   = 0;
+  int          stripe_taken [4] = '{default: 0};
+  int          stripe_packets [4] = '{default: 0};
   bit [1:0]    live_flip [int];
 
   // ==========================================================================
@@ -498,6 +506,12 @@ module gdc_tb;
   always @(negedge clk) begin
     if (!(gold_tvalid && !gold_fired)) begin
       gold_tvalid = 1'b0;
+
+      // Beat left out of a short packet
+      if (gold_index == gold_skip) begin
+        gold_index = gold_index + 1;
+      end
+
       if (gold_gap > 0) begin
         gold_gap = gold_gap - 1;
       end else if (random_gaps && $urandom_range(3) == 0) begin
@@ -661,6 +675,88 @@ module gdc_tb;
     held_record = seen;
   endtask
 
+  // After a golden framing error the golden pixels are undefined, so each record is checked
+  // against its own beat: its place in the swath and in order, defect_tlast, every difference
+  // against the live pixel and a golden value of 0 to 255, every mask bit against its
+  // difference and the stripe's threshold, and the latency with the queue empty
+  task automatic check_framing_record();
+    logic [64:0] seen;
+    int swath;
+    int row;
+    int position;
+    int index;
+    int latency;
+    int difference;
+    int golden;
+    logic [7:0] threshold;
+    logic [3:0] mask;
+
+    seen = {defect_tlast, defect_tdata};
+    if (record_held) begin
+      if (!defect_tvalid) begin
+        report_error("defect_tvalid fell before the record was taken after a golden framing error");
+      end else if (seen != held_record) begin
+        report_error($sformatf("record changed while stalled after a golden framing error: %h became %h", held_record, seen));
+      end
+    end
+
+    if (defect_tvalid && !record_waiting) begin
+      record_waiting = 1'b1;
+      swath = record_swath;
+      row = int'(seen[63:49]);
+      position = int'(seen[48:40]) - swath_first_beat[swath];
+      if (swath >= swath_count || row >= swath_height[swath] || position < 0 || position >= swath_row_beats[swath]) begin
+        report_error($sformatf("record %h after a golden framing error lies outside swath %0d", seen, swath));
+      end else begin
+        index = swath_live_start[swath] + row * swath_row_beats[swath] + position;
+        check_swath_end(seen);
+        if (index <= framing_record || index >= live_index) begin
+          report_error($sformatf("record of row %0d beat %0d after a golden framing error is out of beat order or ahead of its beat",
+                                 row, seen[48:40]));
+        end else begin
+          threshold = swath_config[swath][8 * (int'(seen[48:40]) / 128) +: 8];
+          for (int i = 0; i < 4; i++) begin
+            difference = int'($signed(seen[9 * i +: 9]));
+            golden = int'(live_beats[index][8 * i +: 8]) - difference;
+            mask[i] = ((difference < 0) ? -difference : difference) > int'(threshold);
+            if (golden < 0 || golden > 255) begin
+              report_error($sformatf("difference %0d of pixel %0d at row %0d beat %0d leaves golden value %0d for live value %0d",
+                                     difference, i, row, seen[48:40], golden, live_beats[index][8 * i +: 8]));
+            end
+          end
+          if (mask !== seen[39:36]) begin
+            report_error($sformatf("mask %b of row %0d beat %0d after a golden framing error, expected %b from its differences and threshold %0d",
+                                   seen[39:36], row, seen[48:40], mask, threshold));
+          end
+
+          latency = int'(cycle - accept_cycle[index]) - 1;
+          if (latency_fixed < 0) begin
+            latency_fixed = latency;
+          end
+          if (latency < latency_fixed ||
+              (last_transfer <= accept_cycle[index] + longint'(latency_fixed) && latency != latency_fixed)) begin
+            report_error($sformatf("record of row %0d beat %0d after a golden framing error came after %0d cycles, not the fixed %0d",
+                                   row, seen[48:40], latency, latency_fixed));
+          end
+          framing_record = index;
+          framing_count = framing_count + 1;
+        end
+      end
+    end
+
+    if (defect_tvalid && defect_tready) begin
+      if (seen[64]) begin
+        record_swath = record_swath + 1;
+      end
+      record_waiting = 1'b0;
+      last_transfer = cycle;
+      last_progress = cycle;
+    end
+
+    record_held = defect_tvalid && !defect_tready;
+    held_record = seen;
+  endtask
+
   // ==========================================================================
   // Port monitor
   // ==========================================================================
@@ -702,6 +798,8 @@ module gdc_tb;
     gold_fired = gold_tvalid && gold_tready;
     if (gold_fired) begin
       gold_index = gold_index + 1;
+      stripe_taken[gold_tdest] = stripe_taken[gold_tdest] + 1;
+      stripe_packets[gold_tdest] = stripe_packets[gold_tdest] + int'(gold_tlast);
       last_progress = cycle;
     end
 
@@ -761,6 +859,9 @@ module gdc_tb;
     // Records, except where the specification leaves them undefined
     if (checks_on && rst_n && release_edges >= RELEASE_EDGES && records_checked) begin
       check_record();
+    end
+    if (checks_on && rst_n && release_edges >= RELEASE_EDGES && framing_records) begin
+      check_framing_record();
     end
 
     if (rst_n && release_edges < 1000) begin
@@ -1263,6 +1364,9 @@ module gdc_tb;
     live_index = 0;
     gold_limit = swath_gold_start[1];
     gold_cut = -1;
+    gold_skip = -1;
+    framing_records = 1'b0;
+    framing_record = -1;
     record_index = 0;
     record_swath = 0;
     record_waiting = 1'b0;
@@ -1324,6 +1428,9 @@ module gdc_tb;
       logic [51:0] status;
       ring_read(status);
       expect_errors(status, 2'b00, "after the core reset");
+      if (status[33:0] != 0 || status[51:38] != 0) begin
+        report_error($sformatf("status %h after the core reset, expected only STAGED", status));
+      end
     end
     gold_run = 1'b1;
     last_progress = cycle;
@@ -1409,15 +1516,18 @@ module gdc_tb;
   // ==========================================================================
 
   // The next golden packet of the swath gets gold_tlast one beat early, so it ends before 512
-  // pixels. The lane must take the missing pixels from the beats that follow, so the golden
-  // stream keeps moving. The golden image is undefined from there until a core reset, so the
-  // records are no longer compared.
-  task automatic short_packet();
+  // pixels. Its last beat then follows as a packet of its own, or with drop set it is left out,
+  // so that the lane takes the missing pixels from the next packet and discards the rest of it.
+  // The golden stream must keep moving, and the golden image is undefined from there until a
+  // core reset, so the records are checked against their own beats only.
+  task automatic short_packet(input bit drop, output int stripe);
     int cut;
     int next;
     int taken;
     int beats;
     int waited;
+    int remaining;
+    logic [51:0] status;
 
     cut = -1;
     for (int p = gold_index + 4; p + 1 < gold_limit && cut < 0; p++) begin
@@ -1435,11 +1545,44 @@ module gdc_tb;
       report_error("no golden packet left to cut short");
       return;
     end
+    stripe = int'(gold_beats[gold_order[cut]][65:64]);
+
+    // Beats of the stripe after the short packet, enough for a lane that holds LANE_BEATS
+    remaining = 0;
+    for (int p = cut + 1; p < gold_limit; p++) begin
+      if (int'(gold_beats[gold_order[p]][65:64]) == stripe && !(drop && p == next)) begin
+        remaining++;
+      end
+    end
+    if (remaining < LANE_BEATS) begin
+      report_error($sformatf("case %s sends %0d beats of stripe %0d after the short packet, fewer than the %0d a lane holds",
+                             case_name, remaining, stripe, LANE_BEATS));
+      return;
+    end
 
     records_checked = 1'b0;
+    framing_records = 1'b1;
+    framing_record = -1;
     gold_cut = cut;
+    if (drop) begin
+      gold_skip = next;
+    end
     wait (gold_index > cut);
-    $display("golden packet of stripe %0d cut short at beat %0d, cycle %0d", gold_beats[gold_order[cut]][65:64], cut, cycle);
+    taken = stripe_taken[stripe];
+    if (drop) begin
+      $display("golden packet of stripe %0d cut short at beat %0d, cycle %0d, its last beat left out", stripe, cut, cycle);
+    end else begin
+      $display("golden packet of stripe %0d cut short at beat %0d, cycle %0d, its last beat sent alone", stripe, cut, cycle);
+    end
+
+    // A lane holds at most LANE_BEATS beats, so once that many more of its stripe are taken it
+    // has decoded past the short packet's end
+    wait (stripe_taken[stripe] >= taken + LANE_BEATS);
+    ring_read(status);
+    if (status[34] !== 1'b1) begin
+      report_error($sformatf("GOLD_FRAMING still clear after %0d more beats of stripe %0d were taken behind the short packet",
+                             LANE_BEATS, stripe));
+    end
 
     // Missing pixels from the following beats. The lane decodes one pixel a cycle, so it has run
     // past the early end of the packet within a row of cycles, and the stream must move on.
@@ -1457,26 +1600,99 @@ module gdc_tb;
     end
   endtask
 
-  // A short packet sets GOLD_FRAMING alone, a configuration word with CLEAR clears it, and the
-  // second short packet leaves it set for the core reset that follows
+  // Status bits that stay defined after a golden framing error: offsets within the clamp,
+  // STAGED as the ring left it and the unused bits zero
+  task automatic check_framing_status(input logic [51:0] status, input logic staged, input string when);
+    if ($signed(status[4:0]) > OFFSET_LIMIT || $signed(status[4:0]) < -OFFSET_LIMIT ||
+        $signed(status[9:5]) > OFFSET_LIMIT || $signed(status[9:5]) < -OFFSET_LIMIT) begin
+      report_error($sformatf("status offset %s %s lies beyond plus or minus %0d", offset_text(status[9:0]), when, OFFSET_LIMIT));
+    end
+    if (status[37] !== staged) begin
+      report_error($sformatf("STAGED %b %s, expected %b", status[37], when, staged));
+    end
+    if (status[51:38] != 0) begin
+      report_error($sformatf("unused status bits %h are not zero %s", status[51:38], when));
+    end
+  endtask
+
+  // A short packet sets GOLD_FRAMING alone. A configuration word for swath 1 with CLEAR clears
+  // it, whole packets after it leave it clear, and since that lane stayed in step with the
+  // packets, swath 0 ends with its last record and swath 1 takes the word. The second short
+  // packet, in swath 1 and with its last beat left out, sets GOLD_FRAMING again for the core
+  // reset that follows. The ring and the TAP work throughout, and the record sink stalls at
+  // random so that records must hold while they wait.
   task automatic golden_framing_checks();
     logic [51:0] status;
     logic [51:0] value;
+    logic [31:0] code;
+    int stripe;
+    int packets;
+    int remaining;
+    int waited;
 
     phase = "golden framing error";
-    short_packet();
+    random_ready = 1'b1;
+    ring_read(status);
+    expect_errors(status, 2'b00, "before a short golden packet");
+
+    short_packet(1'b0, stripe);
     ring_read(status);
     expect_errors(status, 2'b01, "after a short golden packet");
+    check_framing_status(status, 1'b0, "after a short golden packet");
 
-    value = swath_config[0];
+    @(negedge tap_tck);
+    tap_instruction(IR_IDCODE);
+    tap_data(32, 32'h0, code);
+    if (code !== IDCODE) begin
+      report_error($sformatf("IDCODE read %h after a short golden packet, expected %h", code, IDCODE));
+    end
+
+    value = swath_config[1];
     value[51] = 1'b1;
     ring_write(value);
     ring_read(status);
     expect_errors(status, 2'b00, "after a CLEAR that followed a short golden packet");
+    check_framing_status(status, 1'b1, "after a CLEAR that followed a short golden packet");
 
-    short_packet();
+    // Whole packets of the stripe after the clear
+    packets = stripe_packets[stripe];
+    remaining = 0;
+    for (int p = gold_index; p < gold_limit; p++) begin
+      remaining = remaining + int'(int'(gold_beats[gold_order[p]][65:64]) == stripe && gold_beats[gold_order[p]][66]);
+    end
+    if (remaining < 2) begin
+      report_error($sformatf("case %s sends %0d more packets of stripe %0d after the clear, fewer than 2",
+                             case_name, remaining, stripe));
+    end else begin
+      wait (stripe_packets[stripe] >= packets + 2);
+      ring_read(status);
+      expect_errors(status, 2'b00, $sformatf("after two whole packets of stripe %0d that followed the CLEAR", stripe));
+    end
+
+    // End of swath 0, whose lanes took the beats sent for their rows
+    gold_limit = swath_gold_start[2];
+    waited = 0;
+    while (record_swath < 1 && waited < swath_height[0] * 4 * ROW_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (record_swath < 1) begin
+      report_error($sformatf("swath 0 of case %s gave no record with defect_tlast after a short packet whose lane stayed in step, %0d of its %0d live beats taken",
+                             case_name, live_index, swath_live_start[1]));
+    end else if (swath_end_row[0] != swath_height[0] - 1) begin
+      report_error($sformatf("swath 0 ended on row %0d after a short golden packet, expected row %0d",
+                             swath_end_row[0], swath_height[0] - 1));
+    end
+    ring_read(status);
+    expect_errors(status, 2'b00, "after swath 0 ended");
+    check_framing_status(status, 1'b0, "once swath 1 had started");
+
+    short_packet(1'b1, stripe);
     ring_read(status);
     expect_errors(status, 2'b01, "after a second short golden packet");
+    check_framing_status(status, 1'b0, "after a second short golden packet");
+    random_ready = 1'b0;
+    $display("%0d records checked against their own beats after the golden framing errors", framing_count);
   endtask
 
   // ==========================================================================
@@ -2441,7 +2657,7 @@ module gdc_tb;
 
       "reset_core": begin
         start_traffic(1'b0);
-        wait (live_index >= swath_live_start[0] + 6 * swath_row_beats[0]);
+        wait (live_index >= swath_live_start[0] + swath_row_beats[0]);
         wait (record_index > 0 || live_index >= swath_live_start[0] + (swath_height[0] - 4) * swath_row_beats[0]);
         $display("%0d records before the core reset", record_index);
         golden_framing_checks();
