@@ -88,4 +88,7 @@ Record                   Decision
                          routed layout, DEF paths in joining order
 ``release_3_0.rst``      release 3.0, one layout signed off at 133 and 160
                          MHz, whole sign-off and release runs pass
+``lanes.rst``            golden framing error stated and checked up to the
+                         core reset, one-stripe swath in ``worst`` whose row
+                         rate shows a cycle lost at a lane's row end
 =======================  =======================================================
