@@ -200,4 +200,11 @@ stated from the simulation build of section 1 and is not reached by a
 testbench run, since reaching it holds the run until the core reset. The row
 rate of the one-stripe swath is a mean over 8 rows, and it fails on a single
 lost cycle only because the unmutated lane keeps exactly 512 cycles a row.
-The gate-level check was not run for this change.
+The sign-off's gate-level check (``--only gatesim -j 3``) passed on the
+synthesized netlist and on the final netlist of the release 3.0 layout, with
+every run from three random starts and from all ones::
+
+    PASS  gatesim      24 of 24 items passed, 210 s
+
+The whole sign-off and its release run were not run for this change, and
+nothing of the layout was rebuilt.
