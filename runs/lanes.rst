@@ -94,7 +94,9 @@ rate. The ``worst`` case gains a second swath with stripe 3 alone, escapes
 and 8 or 7 short codes of 8 bits a row in turn (``model/make_cases.py``, with
 an encoder option in ``model/gdc_model.py``), so that its crossing last codes
 start in either half of the bit buffer. ``+test=worst`` fails when the steady
-rows 4 to 12 of that swath take more than 512 cycles. Only the files of
+rows 4 to 12 of that swath take more than 512 cycles, and when the case holds
+fewer than two rows whose last code crosses into the last beat after a row of
+an odd number of beats, which it finds by parsing the codes of the stream. Only the files of
 ``tests/cases/worst`` changed when the cases were written again.
 
 3 Bad Inputs
@@ -110,6 +112,8 @@ Bad input                            First message
 ===================================  ========================================================
 Mutant 100                           rows of swath 1, 128 beats wide, take 513 cycles, more
                                      than the 512 of lanes that lose no cycle at a row end
+``worst`` with 7 short codes in      case worst has 0 rows in swath 1 whose last code crosses
+every row of stripe 3                into the last beat after a row of odd length
 Lane error always raised             LIVE_FRAMING 0 and GOLD_FRAMING 1 before a short golden
                                      packet, expected 0 and 0
 Overrun term removed                 GOLD_FRAMING still clear after 6 more beats of stripe 3

@@ -1321,6 +1321,58 @@ module gdc_tb;
     end
   endtask
 
+  // Packets of a stripe in a swath whose last code crosses into the packet's last beat and which
+  // follow a packet of an odd number of beats. An odd packet moves the next row to the other half
+  // of the lane's bit buffer, so with such packets in turn the crossing codes start in either
+  // half. Codes are parsed by their lengths and the parameter rule of the stream.
+  function automatic int crossing_rows(input int swath, input int stripe);
+    bit bits [$];
+    int beats;
+    int last_beats;
+    int position;
+    int quotient;
+    int k;
+    int start;
+    int count;
+
+    count = 0;
+    beats = 0;
+    last_beats = 0;
+    for (int i = swath_gold_start[swath]; i < swath_gold_start[swath + 1]; i++) begin
+      if (int'(gold_beats[i][65:64]) == stripe) begin
+        for (int b = 0; b < 64; b++) begin
+          bits.push_back(gold_beats[i][b]);
+        end
+        beats++;
+        if (gold_beats[i][66]) begin
+          position = 0;
+          start = 0;
+          k = 2;
+          for (int p = 0; p < 512; p++) begin
+            start = position;
+            quotient = 0;
+            while (quotient < 8 && position + quotient < bits.size() && bits[position + quotient]) begin
+              quotient++;
+            end
+            position = position + quotient + ((quotient == 8) ? 8 : 1 + k);
+            if (quotient == 0 && k > 0) begin
+              k--;
+            end else if (quotient >= 2 && k < 7) begin
+              k++;
+            end
+          end
+          if (start / 64 == beats - 2 && (position - 1) / 64 == beats - 1 && last_beats % 2 == 1) begin
+            count++;
+          end
+          last_beats = beats;
+          beats = 0;
+          bits.delete();
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // A swath narrower than full width at the worst code takes its rate from the lanes. Each lane
   // decodes one pixel in every cycle across its row ends, so the rows must still keep 512 cycles.
   task automatic check_lane_rate(input int swath);
@@ -1328,17 +1380,23 @@ module gdc_tb;
     int rows;
     longint span;
     int row_cycles;
+    int crossing;
 
     if (swath >= swath_count || swath_row_beats[swath] == 512 || swath_height[swath] <= 2 * STEADY_ROW) begin
       report_error($sformatf("case %s has no swath %0d narrower than full width with steady rows", case_name, swath));
       return;
     end
+    crossing = crossing_rows(swath, swath_first_beat[swath] / 128 + swath_row_beats[swath] / 128 - 1);
+    if (crossing < 2) begin
+      report_error($sformatf("case %s has %0d rows in swath %0d whose last code crosses into the last beat after a row of odd length",
+                             case_name, crossing, swath));
+    end
     rows = swath_height[swath] - 2 * STEADY_ROW;
     first = swath_live_start[swath] + STEADY_ROW * swath_row_beats[swath];
     span = accept_cycle[first + rows * swath_row_beats[swath]] - accept_cycle[first];
     row_cycles = int'((span + longint'(rows) - 1) / longint'(rows));
-    $display("row rate %0d cycles a row over rows %0d to %0d of swath %0d, %0d beats a row", row_cycles, STEADY_ROW,
-             swath_height[swath] - STEADY_ROW, swath, swath_row_beats[swath]);
+    $display("row rate %0d cycles a row over rows %0d to %0d of swath %0d, %0d beats a row, %0d crossing last codes",
+             row_cycles, STEADY_ROW, swath_height[swath] - STEADY_ROW, swath, swath_row_beats[swath], crossing);
     if (row_cycles > ROW_LIMIT) begin
       report_error($sformatf("rows of swath %0d, %0d beats wide, take %0d cycles, more than the %0d of lanes that lose no cycle at a row end",
                              swath, swath_row_beats[swath], row_cycles, ROW_LIMIT));
