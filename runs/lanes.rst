@@ -163,16 +163,18 @@ than 3``) and led to the start in live row 1.
 The sign-off's design and bench checks
 (``signoff run signoff/gdc.toml --only design,bench -j 3``) passed before and
 after the change, and its coverage and mutation checks
-(``--only coverage,mutants -j 3``) passed after it. The figures are given in
-the following table, the bench's before the change and the others from run
-``signoff-3.0``. Wall times depend on the machine's load.
+(``--only coverage,mutants -j 3``) passed at commit 86a73ed, before the worst
+run's check of its case, which reads only the vectors. The figures are given
+in the following table, the bench's before the change and the others from run
+``signoff-3.0``. Wall times depend on the machine's load, and the two after
+the change are those of commits a7d8082 and bcb465f.
 
 ================================  ====================  ====================
 Figure                            ``signoff-3.0``       After
 ================================  ====================  ====================
 ``+test=worst``, simulated        82 us                 134 us
 ``+test=reset_core``, simulated   277 us                304 us
-Twelve runs, wall time            7.7 s                 5.2 s
+Twelve runs, wall time            7.7 s                 5.2 s and 8.8 s
 Records checked after the golden  0                     29
 framing errors
 Mutant 100                        survives              caught by
@@ -204,11 +206,11 @@ stated from the simulation build of section 1 and is not reached by a
 testbench run, since reaching it holds the run until the core reset. The row
 rate of the one-stripe swath is a mean over 8 rows, and it fails on a single
 lost cycle only because the unmutated lane keeps exactly 512 cycles a row.
-The sign-off's gate-level check (``--only gatesim -j 3``) passed on the
-synthesized netlist and on the final netlist of the release 3.0 layout, with
-every run from three random starts and from all ones::
+The sign-off's gate-level check (``--only gatesim -j 3``) passed at commit
+bcb465f on the synthesized netlist and on the final netlist of the release 3.0
+layout, with every run from three random starts and from all ones::
 
-    PASS  gatesim      24 of 24 items passed, 210 s
+    PASS  gatesim      24 of 24 items passed, 164 s
 
 The whole sign-off and its release run were not run for this change, and
 nothing of the layout was rebuilt.
