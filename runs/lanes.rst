@@ -96,8 +96,9 @@ an encoder option in ``model/gdc_model.py``), so that its crossing last codes
 start in either half of the bit buffer. ``+test=worst`` fails when the steady
 rows 4 to 12 of that swath take more than 512 cycles, and when the case holds
 fewer than two rows whose last code crosses into the last beat after a row of
-an odd number of beats, which it finds by parsing the codes of the stream. Only the files of
-``tests/cases/worst`` changed when the cases were written again.
+an odd number of beats, which it finds by parsing the codes of the stream.
+Only the files of ``tests/cases/worst`` changed when the cases were written
+again.
 
 3 Bad Inputs
 ============
@@ -105,7 +106,7 @@ an odd number of beats, which it finds by parsing the codes of the stream. Only 
 Each new check was seen to fail. Mutant 100 was run on the mutant bench of
 run ``signoff-3.0``, and the others on a copy of the RTL outside the
 repository with one fault each, selected by a plusarg. The first message of
-each is given in the following table, shortened where marked.
+each is given in the following table.
 
 ===================================  ========================================================
 Bad input                            First message
