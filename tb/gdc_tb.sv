@@ -1677,7 +1677,8 @@ module gdc_tb;
   // it, whole packets after it leave it clear, and since that lane stayed in step with the
   // packets, swath 0 ends with its last record and swath 1 takes the word. The second short
   // packet, in swath 1 and with its last beat left out, sets GOLD_FRAMING again for the core
-  // reset that follows. The ring and the TAP work throughout, and the record sink stalls at
+  // reset that follows. Its lane then lacks a packet, so swath 1 ends only with the golden
+  // beats of swath 2. The ring and the TAP work throughout, and the record sink stalls at
   // random so that records must hold while they wait.
   task automatic golden_framing_checks();
     logic [51:0] status;
@@ -1687,6 +1688,7 @@ module gdc_tb;
     int packets;
     int remaining;
     int waited;
+    int held;
 
     phase = "golden framing error";
     random_ready = 1'b1;
@@ -1749,6 +1751,39 @@ module gdc_tb;
     ring_read(status);
     expect_errors(status, 2'b01, "after a second short golden packet");
     check_framing_status(status, 1'b0, "after a second short golden packet");
+
+    // The lane discarded the rest of a packet, so swath 1 must wait for a packet of its stripe
+    // from swath 2, with gold_tready high for it
+    wait (gold_index >= gold_limit);
+    held = 0;
+    while (held < 2 * ROW_LIMIT && live_index < swath_live_start[2]) begin
+      @(posedge clk);
+      held = (live_tvalid && !live_tready) ? held + 1 : 0;
+    end
+    if (live_index >= swath_live_start[2]) begin
+      report_error($sformatf("swath 1 of case %s took all its live beats although lane %0d discarded the rest of a packet and lacks one",
+                             case_name, stripe));
+    end else if (!gold_tready) begin
+      report_error($sformatf("gold_tready low while swath 1 waits for a packet of stripe %0d that the source has not sent", stripe));
+    end
+    $display("swath 1 waiting at live beat %0d of %0d for a further packet of stripe %0d, cycle %0d",
+             live_index - swath_live_start[1], swath_live_start[2] - swath_live_start[1], stripe, cycle);
+
+    // The first packet of swath 2 ends it, and the live side has at most three rows left then
+    configure(2);
+    gold_limit = swath_gold_start[3];
+    waited = 0;
+    while (record_swath < 2 && waited < 8 * ROW_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (record_swath < 2) begin
+      report_error($sformatf("swath 1 of case %s gave no record with defect_tlast once swath 2's golden beats were sent",
+                             case_name));
+    end else if (swath_end_row[1] != swath_height[1] - 1) begin
+      report_error($sformatf("swath 1 ended on row %0d after its lane took a packet of swath 2, expected row %0d",
+                             swath_end_row[1], swath_height[1] - 1));
+    end
     random_ready = 1'b0;
     $display("%0d records checked against their own beats after the golden framing errors", framing_count);
   endtask
