@@ -90,4 +90,7 @@ Record                   Decision
                          MHz, whole sign-off and release runs pass
 ``probes.rst``           clock gate rules and BIST of every macro checked on
                          the RTL by extra benches, mutants 11 and 93 caught
+``lanes.rst``            golden framing error stated and checked up to the
+                         core reset, one-stripe swath in ``worst`` whose row
+                         rate shows a cycle lost at a lane's row end
 =======================  =======================================================
