@@ -33,8 +33,7 @@ module gdc_tb;
   localparam int PAUSE_BEATS    = 8;
   localparam int PAUSE_CYCLES   = 100;
   localparam int PAUSE_HOLD     = 64;
-  localparam int COLUMN_BEAT    = 116;
-  localparam int COLUMN_BEATS   = 32;
+  localparam int COLUMN_SETTLE  = 64;
   localparam int CODE_SLACK     = 4;
   localparam int MIN_HEIGHT     = 8;
   localparam int BIST_ROW       = 5;
@@ -205,7 +204,6 @@ module gdc_tb;
   int          ready_gap    = 0;
   bit          random_gaps  = 1'b0;
   bit          random_ready = 1'b0;
-  logic [3:0]  live_phases  = 4'b1111;
 
   longint      accept_cycle [MAX_LIVE_BEATS];
   int          steady_begin = 0;
@@ -240,6 +238,8 @@ module gdc_tb;
   bit          clear_next    = 1'b0;
   bit          shorts_done   = 1'b0;
   int          configured    = 0;
+  bit          configs_early = 1'b0;
+  int          column_held   = -1;
 
   bit          records_checked = 1'b1;
   int          gold_cut        = -1;
@@ -520,8 +520,7 @@ module gdc_tb;
         live_gap = live_gap - 1;
       end else if (random_gaps && $urandom_range(3) == 0) begin
         live_gap = $urandom_range(7);
-      end else if (live_run && live_index < live_limit && live_index < live_count &&
-                   live_phases[int'((cycle + 1) & 3)]) begin
+      end else if (live_run && live_index < live_limit && live_index < live_count) begin
         {live_tuser, live_tlast, live_tdata} = live_beats[live_index];
         if (live_flip.exists(live_index)) begin
           {live_tuser, live_tlast} = {live_tuser, live_tlast} ^ live_flip[live_index];
@@ -948,12 +947,13 @@ module gdc_tb;
 
   // Each swath is staged while the one before it is in traffic. Swath 1 is staged as soon as
   // swath 0 has taken its configuration, and later swaths only once the golden source has sent
-  // the whole swath before, which is the latest time the golden stream allows.
+  // the whole swath before, which is the latest time the golden stream allows. With
+  // configs_early set, every swath is staged as soon as the one before has taken its own.
   task automatic feed_configs(input int first_swath);
     for (int s = first_swath; s < swath_count; s++) begin
       phase = $sformatf("configuring swath %0d", s);
       wait_taken();
-      if (s >= 2) begin
+      if (s >= 2 && !configs_early) begin
         wait (gold_index >= swath_gold_start[s]);
       end
       if (s == restage_swath) begin
@@ -1560,68 +1560,312 @@ module gdc_tb;
     return most;
   endfunction
 
-  // Swath 1 has lanes 2 and 3 only, and in this run they hand half B a word every four cycles in
-  // phases 2 and 3 of the cycle count. Live beats offered only in phases 0 and 1 then keep half B
-  // busy in every cycle, so no queued word drains, and a gap in row 3 keeps the live side behind
-  // the lanes. A beat sent in phase 3 in live row 4 queues the last word of golden row 6, and lane
-  // 3 must then wait at that column of row 7 until the word drains. From beat COLUMN_BEAT of live
-  // row 5 the live side also reads in phase 3, the only cycle in which the word could drain, so
-  // lane 3 stands still for COLUMN_BEATS beats with its FIFO full and gold_tready low.
+  // Golden beats of one stripe row of a swath, in the order of the case
+  function automatic void row_packet(input int swath, input int stripe, input int row, output int beats [$]);
+    int packet;
+    beats.delete();
+    packet = 0;
+    for (int i = swath_gold_start[swath]; i < swath_gold_start[swath + 1] && packet <= row; i++) begin
+      if (int'(gold_beats[i][65:64]) == stripe) begin
+        if (packet == row) begin
+          beats.push_back(i);
+        end
+        if (gold_beats[i][66]) begin
+          packet++;
+        end
+      end
+    end
+  endfunction
+
+  // Golden beat in which the code of a pixel ends, in the packet of one stripe row
+  function automatic int code_end_beat(input int swath, input int stripe, input int row, input int pixel);
+    int beats [$];
+    int position;
+    int quotient;
+    int k;
+
+    row_packet(swath, stripe, row, beats);
+    position = 0;
+    k = 2;
+    for (int p = 0; p <= pixel && position < 64 * beats.size(); p++) begin
+      quotient = 0;
+      while (quotient < 8 && position + quotient < 64 * beats.size() &&
+             gold_beats[beats[(position + quotient) / 64]][(position + quotient) % 64]) begin
+        quotient++;
+      end
+      position = position + quotient + ((quotient == 8) ? 8 : 1 + k);
+      if (quotient == 0 && k > 0) begin
+        k--;
+      end else if (quotient >= 2 && k < 7) begin
+        k++;
+      end
+    end
+    if (position == 0 || position > 64 * beats.size()) begin
+      return -1;
+    end
+    return beats[(position - 1) / 64];
+  endfunction
+
+  // The beats of one stripe row that follow a held beat in the send order go ahead of it, and the
+  // rest of the swath keeps its order. Returns the held beat's new send position.
+  function automatic int send_first(input int swath, input int held, input int stripe, input int row);
+    int beats [$];
+    bit member [int];
+    int first [$];
+    int rest [$];
+    int position;
+
+    row_packet(swath, stripe, row, beats);
+    foreach (beats[b]) begin
+      member[beats[b]] = 1'b1;
+    end
+    position = swath_gold_start[swath];
+    while (gold_order[position] != held) begin
+      position++;
+    end
+    for (int i = position; i < swath_gold_start[swath + 1]; i++) begin
+      if (member.exists(gold_order[i])) begin
+        first.push_back(gold_order[i]);
+      end else begin
+        rest.push_back(gold_order[i]);
+      end
+    end
+    foreach (first[i]) begin
+      gold_order[position + i] = first[i];
+    end
+    foreach (rest[i]) begin
+      gold_order[position + first.size() + i] = rest[i];
+    end
+    return position + first.size();
+  endfunction
+
+  // The code allows an escape for any pixel. The pixels of one stripe row from a given one on are
+  // sent as escapes, each with the residual of its own code, and the packet grows by the beats
+  // that this needs. The send order is set back to the case's own, so this comes before any lag.
+  task automatic escape_row_end(input int swath, input int stripe, input int row, input int from_pixel);
+    int beats [$];
+    bit bits [$];
+    bit tail [$];
+    int position;
+    int quotient;
+    int k;
+    int start;
+    int value;
+    int needed;
+    int added;
+    int last;
+
+    row_packet(swath, stripe, row, beats);
+    foreach (beats[b]) begin
+      for (int i = 0; i < 64; i++) begin
+        bits.push_back(gold_beats[beats[b]][i]);
+      end
+    end
+    repeat (16) bits.push_back(1'b0);
+
+    // Residuals of the pixels to escape
+    position = 0;
+    k = 2;
+    start = 0;
+    for (int p = 0; p < 512 && position + 16 <= bits.size(); p++) begin
+      quotient = 0;
+      while (quotient < 8 && bits[position + quotient]) begin
+        quotient++;
+      end
+      value = 0;
+      if (quotient == 8) begin
+        for (int i = 0; i < 8; i++) begin
+          value = 2 * value + int'(bits[position + 8 + i]);
+        end
+      end else begin
+        for (int i = 0; i < k; i++) begin
+          value = 2 * value + int'(bits[position + quotient + 1 + i]);
+        end
+        value = value + (quotient << k);
+      end
+      if (p == from_pixel) begin
+        start = position;
+      end
+      if (p >= from_pixel) begin
+        repeat (8) tail.push_back(1'b1);
+        for (int i = 7; i >= 0; i--) begin
+          tail.push_back(value[i]);
+        end
+      end
+      position = position + quotient + ((quotient == 8) ? 8 : 1 + k);
+      if (quotient == 0 && k > 0) begin
+        k--;
+      end else if (quotient >= 2 && k < 7) begin
+        k++;
+      end
+    end
+    needed = (start + tail.size() + 63) / 64;
+    added = needed - beats.size();
+    if (tail.size() != 16 * (512 - from_pixel) || added < 0 || gold_count + added > MAX_GOLD_BEATS) begin
+      report_error($sformatf("stripe %0d of row %0d of swath %0d could not be sent with escapes from pixel %0d",
+                             stripe, row, swath, from_pixel));
+      return;
+    end
+
+    // New beats right after the packet's last one
+    last = beats[beats.size() - 1];
+    for (int i = gold_count - 1; i > last; i--) begin
+      gold_beats[i + added] = gold_beats[i];
+    end
+    for (int j = 0; j < added; j++) begin
+      gold_beats[last + 1 + j] = {gold_beats[last][67], 1'b0, 2'(stripe), 64'h0};
+      beats.push_back(last + 1 + j);
+    end
+    for (int i = start; i < 64 * needed; i++) begin
+      gold_beats[beats[i / 64]][i % 64] = (i - start < tail.size()) ? tail[i - start] : 1'b0;
+    end
+    gold_beats[last][66] = 1'b0;
+    gold_beats[beats[needed - 1]][66] = 1'b1;
+
+    gold_count = gold_count + added;
+    for (int s = swath + 1; s <= swath_count; s++) begin
+      swath_gold_start[s] = swath_gold_start[s] + added;
+    end
+    for (int i = 0; i < gold_count; i++) begin
+      gold_order[i] = i;
+    end
+    for (int s = 0; s < swath_count; s++) begin
+      swath_gold_ready[s] = gold_row_first(s, 3);
+    end
+  endtask
+
+  // Swath 1 has lanes 2 and 3 only, so each live beat taken reads half B in the next cycle. By the
+  // edge rule its last three live rows read the slot of its last golden row and never the slot
+  // of row 0 of swath 2. The golden beat that completes lane 3's word 126 of that last row is held
+  // back, with all that follows it, until the live side runs through those three rows without a
+  // break. Words 126 and 127 then meet reads and are queued. One cycle without a live beat drains
+  // the older of the two while no lane has a word to write, and only then do the beats of swath 2
+  // follow. Lane 3 writes row 0 of swath 2 straight into its own slot and reaches column 127
+  // while word 127 still waits, so it must stand there until the live side stops reading at the
+  // end of the swath. Its FIFO fills meanwhile and gold_tready stays low.
   //
-  // A running lane takes a new beat at least once per the codes of one beat, so the run fails
-  // unless the golden stream stands still for longer than that. The phases and beats still follow
-  // the lane timing of this run. A design change that moves the lanes fails the run unless the
-  // hold still meets the wait, and the sequence must then be tuned again. The stall shows that
-  // some lane stood still there, but not which lane or why.
+  // In the case's stream words 125 to 127 of that row end in one beat, so the row's last eight
+  // pixels are sent as escapes, which puts words 126 and 127 in a beat of their own. Stripe 2's
+  // rest of the row goes ahead of the held beat, so that lane 2 has finished the row and queues
+  // nothing.
+  task automatic queue_column_setup();
+    int row;
+    int complete_beat;
+
+    row = swath_height[1] - 1;
+    if (swath_count < 3 || swath_config[1][35:32] != 4'b1100 || swath_config[2][35:32] != 4'b1111 ||
+        swath_height[1] < 4) begin
+      report_error($sformatf("case %s has no swath 1 of lanes 2 and 3 before a full-width swath, so the column wait of the pending-write queue cannot be set up",
+                             case_name));
+      return;
+    end
+    escape_row_end(1, 3, row, 504);
+    complete_beat = code_end_beat(1, 3, row, 503);
+    column_held = code_end_beat(1, 3, row, 507);
+    if (complete_beat < 0 || column_held <= complete_beat) begin
+      report_error($sformatf("words 125 and 126 of stripe 3 in row %0d of swath 1 end in one golden beat, so the column wait of the pending-write queue cannot be set up",
+                             row));
+      column_held = -1;
+      return;
+    end
+    column_held = send_first(1, column_held, 2, row);
+  endtask
+
+  // The lanes get one row time to decode what they hold before the release, and COLUMN_SETTLE
+  // cycles for lane 3's last eight pixels after it. The run fails unless a live beat is taken in
+  // every cycle from the release to the swath's last beat but the one left out, and unless
+  // gold_tready is still low with a beat offered at that last beat, after more cycles than a
+  // running lane can take over one beat. The last beat of a swath reads no macro, so the queued
+  // word cannot drain before it.
   task automatic queue_column_hold();
     int first;
     int beats;
-    int limit;
+    int row;
+    int hold_beat;
+    int need;
+    int taken;
+    int since;
     int held;
     int longest;
+    int limit;
+    int misses;
+    int missed_beat;
+    longint missed_cycle;
+    bit gap_asked;
+    bit gap_seen;
 
+    if (column_held < 0) begin
+      return;
+    end
     first = swath_live_start[1];
     beats = swath_row_beats[1];
+    row = swath_height[1] - 1;
+    limit = ((most_codes(1) > most_codes(2)) ? most_codes(1) : most_codes(2)) + CODE_SLACK;
 
-    // Margin for the lane's beat request and the gold_tready register
-    limit = most_codes(1) + CODE_SLACK;
+    // Live side held at the first of the three rows, golden source at the held beat
+    hold_beat = first + (row - 2) * beats;
+    live_limit = hold_beat;
+    wait (configured >= 2);
+    @(posedge clk);
+    if (gold_index > column_held) begin
+      report_error($sformatf("golden source already past beat %0d when swath 2 was staged, so the column wait of the pending-write queue cannot be set up",
+                             column_held));
+      return;
+    end
+    gold_limit = column_held;
+    wait (live_index >= hold_beat && gold_index >= column_held);
+    repeat (ROW_LIMIT) @(posedge clk);
 
-    wait (live_index >= first + 2 * beats);
-    live_phases = 4'b0011;
-    wait (live_index >= first + 3 * beats + 40);
-    live_gap = 16;
-
-    wait (live_index >= first + 4 * beats + 115);
-    live_phases = 4'b1000;
-    wait (live_index > first + 4 * beats + 115);
-    live_phases = 4'b0011;
-
-    // Column wait held
-    wait (live_index >= first + 5 * beats + COLUMN_BEAT);
-    live_phases = 4'b1011;
+    // Release, one cycle left out, then swath 2
+    phase = "column wait of the pending-write queue";
+    $display("column wait: lane 3's last words of row %0d of swath 1 released at cycle %0d", row, cycle);
+    gold_limit = swath_gold_start[2];
+    live_limit = live_count;
+    need = swath_live_start[2] - hold_beat;
+    taken = 0;
+    since = -1;
     held = 0;
     longest = 0;
-    while (live_index < first + 5 * beats + COLUMN_BEAT + COLUMN_BEATS) begin
+    misses = 0;
+    missed_beat = -1;
+    missed_cycle = 0;
+    gap_asked = 1'b0;
+    gap_seen = 1'b0;
+    while (taken < need) begin
       @(posedge clk);
       held = (gold_tvalid && !gold_tready) ? held + 1 : 0;
       longest = (held > longest) ? held : longest;
+      if (live_tvalid && live_tready) begin
+        taken++;
+      end else if (gap_asked && !gap_seen && !live_tvalid) begin
+        gap_seen = 1'b1;
+        gold_limit = swath_gold_start[3];
+      end else begin
+        if (misses == 0) begin
+          missed_beat = hold_beat + taken;
+          missed_cycle = cycle;
+        end
+        misses++;
+      end
+      since = (taken > 0) ? since + 1 : since;
+      if (since == COLUMN_SETTLE) begin
+        live_gap = 1;
+        gap_asked = 1'b1;
+      end
     end
-    live_phases = 4'b0011;
-    while (held > 0) begin
-      @(posedge clk);
-      held = (gold_tvalid && !gold_tready) ? held + 1 : 0;
-      longest = (held > longest) ? held : longest;
-    end
+    $display("column wait: gold_tready low for %0d cycles at the last live beat of swath 1, at most %0d codes end in one beat",
+             held, limit - CODE_SLACK);
 
-    $display("golden stream held %0d cycles at the column wait, at most %0d codes end in one beat",
-             longest, limit - CODE_SLACK);
-    if (longest <= limit) begin
-      report_error($sformatf("gold_tready was low for at most %0d cycles in live row 5 of swath 1, not more than the %0d a running lane can take over one beat, so lane 3 never waited at the column of its queued word",
-                             longest, limit));
+    if (misses > 0) begin
+      report_error($sformatf("column wait of the pending-write queue not reached: live beat %0d (row %0d of swath 1) waited at cycle %0d, and %0d cycles in all went without a read of half B besides the one left out",
+                             missed_beat, (missed_beat - first) / beats, missed_cycle, misses));
+    end else if (!gap_seen) begin
+      report_error("column wait of the pending-write queue not reached: the cycle without a live beat that drains word 126 of lane 3 never came");
+    end else if (held <= limit) begin
+      report_error($sformatf("column wait of the pending-write queue not reached: gold_tready was low for %0d cycles when the live side stopped reading half B at the end of swath 1, not more than the %0d a running lane can take over one beat, so lane 3 never waited at the column of its queued word 127",
+                             held, limit));
     end
-
-    wait (live_index >= first + 7 * beats);
-    live_phases = 4'b1111;
+    phase = "traffic";
   endtask
 
   // ==========================================================================
@@ -2436,6 +2680,8 @@ module gdc_tb;
       end
 
       "reset_tap": begin
+        configs_early = 1'b1;
+        queue_column_setup();
         start_traffic(1'b1);
         fork
           queue_column_hold();
