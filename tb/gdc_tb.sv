@@ -240,6 +240,8 @@ module gdc_tb;
   int          configured    = 0;
   bit          configs_early = 1'b0;
   int          column_held   = -1;
+  int          depth_row   [2];
+  int          depth_held  [2];
 
   bit          records_checked = 1'b1;
   int          gold_cut        = -1;
@@ -1869,6 +1871,108 @@ module gdc_tb;
   endtask
 
   // ==========================================================================
+  // Depth of the pending-write queue
+  // ==========================================================================
+
+  // Swath 0 is full width, so live beats 0 to 254 of a row read half A in every cycle, and live
+  // row r-2 reads the slot of golden row r but not that of row r+1. The golden beat that completes
+  // the last few words of one half-A lane in row r is held back, with all that follows it, and
+  // the other half-A lane's rest of that row goes ahead of it. The live side waits at the start of
+  // row r-2 until the lanes have had one row time for what they hold. Live beats then run through
+  // half A without a break, so the held words meet reads and are queued, and the lane's next
+  // words go straight into the slot of row r+1. Three queued words of lane 1 must not hold off a
+  // live beat, and four of lane 0 must, because only a lane with all 4 of its entries blocked
+  // does. Lane 0 goes first, and lane 1 follows two rows or more later.
+  task automatic queue_depth_setup();
+    int from;
+    int words;
+    int complete_beat;
+
+    from = 4;
+    for (int lane = 0; lane < 2; lane++) begin
+      words = 4 - lane;
+      depth_row[lane] = -1;
+      for (int row = from; row < swath_height[0] - 2 && depth_row[lane] < 0; row++) begin
+        complete_beat = code_end_beat(0, lane, row, 4 * (128 - words) - 1);
+        depth_held[lane] = code_end_beat(0, lane, row, 4 * (128 - words) + 3);
+        if (complete_beat >= 0 && depth_held[lane] > complete_beat) begin
+          depth_row[lane] = row;
+        end
+      end
+      if (swath_row_beats[0] != 512 || depth_row[lane] < 0) begin
+        report_error($sformatf("case %s has no row in swath 0 whose last %0d words of stripe %0d follow a golden beat of their own, so the depth of the pending-write queue cannot be checked",
+                               case_name, words, lane));
+        depth_row[lane] = -1;
+        return;
+      end
+      depth_held[lane] = send_first(0, depth_held[lane], 1 - lane, depth_row[lane]);
+      from = depth_row[lane] + 2;
+    end
+  endtask
+
+  task automatic queue_depth_check(input int lane);
+    int row;
+    int words;
+    int hold_beat;
+    int limit_saved;
+    int taken;
+    int misses;
+    int missed_beat;
+    longint missed_cycle;
+
+    if (depth_row[lane] < 0) begin
+      return;
+    end
+    row = depth_row[lane];
+    words = 4 - lane;
+    hold_beat = swath_live_start[0] + (row - 2) * swath_row_beats[0];
+    live_limit = hold_beat;
+    wait (configured >= 1);
+    @(posedge clk);
+    if (gold_index > depth_held[lane]) begin
+      report_error($sformatf("golden source already past beat %0d, so the depth of the pending-write queue cannot be checked",
+                             depth_held[lane]));
+      return;
+    end
+    limit_saved = gold_limit;
+    gold_limit = depth_held[lane];
+    wait (live_index >= hold_beat && gold_index >= depth_held[lane]);
+    repeat (ROW_LIMIT) @(posedge clk);
+
+    // Release, then live beats 0 to 254 of the row
+    phase = "pending-write queue depth";
+    $display("queue depth: lane %0d's last %0d words of row %0d of swath 0 released at cycle %0d", lane, words, row, cycle);
+    gold_limit = limit_saved;
+    live_limit = live_count;
+    taken = 0;
+    misses = 0;
+    missed_beat = -1;
+    missed_cycle = 0;
+    while (taken < 255) begin
+      @(posedge clk);
+      if (live_tvalid && live_tready) begin
+        taken++;
+      end else begin
+        if (misses == 0) begin
+          missed_beat = hold_beat + taken;
+          missed_cycle = cycle;
+        end
+        misses++;
+      end
+    end
+    $display("queue depth: live beats waited %0d cycles over half A with lane %0d's %0d words queued", misses, lane, words);
+    if (words < 4 && misses > 0) begin
+      report_error($sformatf("live beat %0d (row %0d of swath 0) waited at cycle %0d while lane %0d had %0d words in the pending-write queue, fewer than its 4 entries",
+                             missed_beat, row - 2, missed_cycle, lane, words));
+    end
+    if (words == 4 && misses == 0) begin
+      report_error($sformatf("depth of the pending-write queue not reached: lane %0d's last 4 words of row %0d of swath 0 were queued under reads of half A, and no live beat waited",
+                             lane, row));
+    end
+    phase = "traffic";
+  endtask
+
+  // ==========================================================================
   // Ring run: status between swaths and a corrected update
   // ==========================================================================
 
@@ -2682,9 +2786,14 @@ module gdc_tb;
       "reset_tap": begin
         configs_early = 1'b1;
         queue_column_setup();
+        queue_depth_setup();
         start_traffic(1'b1);
         fork
-          queue_column_hold();
+          begin
+            queue_depth_check(0);
+            queue_depth_check(1);
+            queue_column_hold();
+          end
         join_none
         reset_tap_mid_access();
         wait_records();
