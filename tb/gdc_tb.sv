@@ -1859,7 +1859,7 @@ module gdc_tb;
              held, limit - CODE_SLACK);
 
     if (misses > 0) begin
-      report_error($sformatf("column wait of the pending-write queue not reached: live beat %0d (row %0d of swath 1) waited at cycle %0d, and %0d cycles in all went without a read of half B besides the one left out",
+      report_error($sformatf("column wait of the pending-write queue not reached: live beat %0d (row %0d of swath 1) waited at cycle %0d (live waits in all %0d), so half B was not read in every cycle",
                              missed_beat, (missed_beat - first) / beats, missed_cycle, misses));
     end else if (!gap_seen) begin
       report_error("column wait of the pending-write queue not reached: the cycle without a live beat that drains word 126 of lane 3 never came");
