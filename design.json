@@ -76,7 +76,7 @@
       "+test=stalls +seed=7",
       "+test=band_shift",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring +stripe0_lag=60 +stripe1_lag=120",
       "+test=reset_tap",
       "+test=ring +stripe2_lag=100 +stripe3_lag=160",
       "+test=bist +stripe2_lag=130 +stripe3_lag=100"

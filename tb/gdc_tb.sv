@@ -134,6 +134,11 @@ module gdc_tb;
     .scan_out      (scan_out)
   );
 
+`ifdef GDC_PROBES
+  // Internal checks of the probe build
+  gdc_enable_probes u_enable_probes ();
+`endif
+
   // ==========================================================================
   // Vectors from the reference model
   // ==========================================================================
@@ -231,7 +236,7 @@ module gdc_tb;
 
   int          stripe_lag [4] = '{default: 0};
   bit          stripes_lagged = 1'b0;
-  int          lagged_waits   = 0;
+  int          lagged_waits [2] = '{default: 0};
   int          lagged_from    = 0;
 
   int          ring_ticket   = 0;
@@ -709,9 +714,10 @@ module gdc_tb;
     if (live_tvalid && !live_tready && live_index >= steady_begin && live_index < steady_end) begin
       live_waits = live_waits + 1;
     end
-    if (stripes_lagged && live_tvalid && !live_tready && live_index >= lagged_from &&
-        (live_index - lagged_from) % swath_row_beats[swath_count - 1] + swath_first_beat[swath_count - 1] >= 256) begin
-      lagged_waits = lagged_waits + 1;
+    if (stripes_lagged && live_tvalid && !live_tready && live_index >= lagged_from) begin
+      int half;
+      half = ((live_index - lagged_from) % swath_row_beats[swath_count - 1] + swath_first_beat[swath_count - 1]) / 256;
+      lagged_waits[half] = lagged_waits[half] + 1;
     end
 
     // Output queue model. A record enters the queue RECORD_EDGES edges after its beat and leaves
@@ -2178,6 +2184,44 @@ module gdc_tb;
   endtask
 
   // ==========================================================================
+  // Memory test in scan mode
+  // ==========================================================================
+
+  // scan_mode holds every macro enable low, so no macro is written or read and
+  // its gate stays shut with scan_en low. Each collar then compares a capture
+  // register that never changes against both backgrounds, and every macro must
+  // fail. A macro that passes was enabled in scan mode.
+  task automatic bist_scan_mode();
+    logic [31:0] result;
+
+    phase = "memory test in scan mode";
+    @(negedge clk);
+    scan_mode = 1'b1;
+    @(negedge tap_tck);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 32'h1, result);
+    repeat (2) @(negedge tap_tck);
+    bist_window = 1'b1;
+
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(18, 32'h0, result);
+    for (int polls = 0; !result[0] && polls <= 100; polls++) begin
+      repeat (200) @(negedge tap_tck);
+      tap_data(18, 32'h0, result);
+    end
+    $display("memory test in scan mode done at cycle %0d, status %05h", cycle, result[17:0]);
+    if (result[17:0] !== 18'h3FFFF) begin
+      report_error($sformatf("memory test in scan mode gave status %05h, expected %05h with every macro failed, so fail bits %04h mark macros enabled in scan mode",
+                             result[17:0], 18'h3FFFF, ~result[17:2] & 16'hFFFF));
+    end
+
+    bist_clear();
+    @(negedge clk);
+    scan_mode = 1'b0;
+    bist_core_reset();
+  endtask
+
+  // ==========================================================================
   // Memory test started during traffic
   // ==========================================================================
 
@@ -2302,11 +2346,15 @@ module gdc_tb;
       finish_run();
     end
 
-    // Lanes 2 and 3 held back in the last swath. The live side then catches them in half B, so
-    // their pending writes pile up under its reads and drain once it moves on to half A.
+    // Lanes of one half held back in the last swath. The live side then catches them in their
+    // half, so their pending writes pile up under its reads and drain once it moves on to the
+    // other half. The single-domain ring run holds back stripe 1 further than stripe 0, which
+    // stops lanes 0 and 1 on a full queue with both pixel stages full.
+    void'($value$plusargs("stripe0_lag=%d", stripe_lag[0]));
+    void'($value$plusargs("stripe1_lag=%d", stripe_lag[1]));
     void'($value$plusargs("stripe2_lag=%d", stripe_lag[2]));
     void'($value$plusargs("stripe3_lag=%d", stripe_lag[3]));
-    if (stripe_lag[2] > 0 || stripe_lag[3] > 0) begin
+    if (stripe_lag[0] > 0 || stripe_lag[1] > 0 || stripe_lag[2] > 0 || stripe_lag[3] > 0) begin
       if (swath_row_beats[swath_count - 1] != 512) begin
         report_error("the stripe lag needs a full-width last swath");
         finish_run();
@@ -2314,8 +2362,8 @@ module gdc_tb;
       lag_stripes(swath_count - 1, stripe_lag);
       stripes_lagged = 1'b1;
       lagged_from = swath_live_start[swath_count - 1] + swath_row_beats[swath_count - 1];
-      $display("golden stripes 2 and 3 of swath %0d sent %0d and %0d beats late", swath_count - 1,
-               stripe_lag[2], stripe_lag[3]);
+      $display("golden stripes 0 to 3 of swath %0d sent %0d, %0d, %0d and %0d beats late", swath_count - 1,
+               stripe_lag[0], stripe_lag[1], stripe_lag[2], stripe_lag[3]);
     end
 
     // Watchdog bound from the rows to be compared
@@ -2456,6 +2504,7 @@ module gdc_tb;
 
       "bist": begin
         bist_run();
+        bist_scan_mode();
         bist_in_traffic();
         start_traffic(1'b1);
         wait_records();
@@ -2468,9 +2517,14 @@ module gdc_tb;
     endcase
 
     if (stripes_lagged) begin
-      $display("live beats of half B waited %0d cycles behind the lagged stripes", lagged_waits);
-      if (lagged_waits == 0) begin
-        report_error("the stripe lag held no live beat in half B, so lanes 2 and 3 never fell behind");
+      for (int h = 0; h < 2; h++) begin
+        if (stripe_lag[2 * h] > 0 || stripe_lag[2 * h + 1] > 0) begin
+          $display("live beats of half %s waited %0d cycles behind the lagged stripes", h ? "B" : "A", lagged_waits[h]);
+          if (lagged_waits[h] == 0) begin
+            report_error($sformatf("the stripe lag held no live beat in half %s, so lanes %0d and %0d never fell behind",
+                                   h ? "B" : "A", 2 * h, 2 * h + 1));
+          end
+        end
       end
     end
     if (test_name != "idle" && record_index != record_count) begin
