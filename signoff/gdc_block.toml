@@ -70,3 +70,18 @@ reason = "the ring loads the status word only on the synchronized status acknowl
 scheme = "qualified"
 from   = ["lane[*].u_collar.fail_q", "slot[*].u_collar_a.fail_q", "slot[*].u_collar_b.fail_q"]
 reason = "the fail bits are final once BIST is done, and the TAP masks them with the synchronized done flag"
+
+# ----------------------------------------------------------------------------
+# Probe build of the testbench
+# ----------------------------------------------------------------------------
+
+# The main testbench with internal probes, which the release bench may not
+# hold, in the runs where their rules apply: idle, the half-width swath, the
+# ring reset run with stripes 0 and 1 held back, and back-pressure on the
+# records
+[[extra_bench]]
+top       = "gdc_tb"
+files     = ["tb/gdc_tb.sv", "tb/gdc_enable_probes.sv"]
+defines   = ["GDC_PROBES"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=idle", "+test=half", "+test=reset_ring +stripe0_lag=60 +stripe1_lag=120", "+test=stalls +seed=7"]
