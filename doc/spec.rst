@@ -500,6 +500,15 @@ capture register, opened by a functional or a BIST access, and its enables are
 low whenever it has no access. All gates use the kit's latch-based gate cell
 (``sg13g2_slgcp_1``) with its test enable on ``scan_en``.
 
+The macro enables (``A_MEN`` and ``A_BIST_MEN``) therefore stay low in every
+cycle in which the block is idle, and ``A_BIST_MEN`` stays low in every cycle
+outside a BIST run. Each of the 15 entries of the record output queue behind
+the output register (section 6.4) has a gate of its own, which passes a clock
+edge only at the edge at which a record is written into that entry. A record
+reaches the record output 9 edges after its beat is accepted (section 2.2),
+so an entry gate passes no edge at any other edge, and at most one entry gate
+passes an edge at a time.
+
 
 9 Memories
 ==========
