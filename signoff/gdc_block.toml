@@ -77,8 +77,8 @@ reason = "the fail bits are final once BIST is done, and the TAP masks them with
 
 # The main testbench with internal probes, which the release bench may not
 # hold, in the runs where their rules apply: idle, the half-width swath, the
-# ring reset run with stripes 0 and 1 held back, and back-pressure on the
-# records
+# ring reset run with stripes 0 and 1 held back, which fills the write queues
+# of half A under the live reads, and back-pressure on the records
 [[extra_bench]]
 top       = "gdc_tb"
 files     = ["tb/gdc_tb.sv", "tb/gdc_enable_probes.sv"]
