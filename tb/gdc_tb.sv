@@ -2190,7 +2190,8 @@ module gdc_tb;
   // scan_mode holds every macro enable low, so no macro is written or read and
   // its gate stays shut with scan_en low. Each collar then compares a capture
   // register that never changes against both backgrounds, and every macro must
-  // fail. A macro that passes was enabled in scan mode.
+  // fail. A macro that passes was enabled in scan mode, or its collar cannot
+  // report a fail.
   task automatic bist_scan_mode();
     logic [31:0] result;
 
@@ -2211,7 +2212,7 @@ module gdc_tb;
     end
     $display("memory test in scan mode done at cycle %0d, status %05h", cycle, result[17:0]);
     if (result[17:0] !== 18'h3FFFF) begin
-      report_error($sformatf("memory test in scan mode gave status %05h, expected %05h with every macro failed, so fail bits %04h mark macros enabled in scan mode",
+      report_error($sformatf("memory test in scan mode gave status %05h, expected %05h with every macro failed, so the macros of fail bits %04h were enabled in scan mode or their collars report no fail",
                              result[17:0], 18'h3FFFF, ~result[17:2] & 16'hFFFF));
     end
 
