@@ -77,13 +77,15 @@ reason = "the fail bits are final once BIST is done, and the TAP masks them with
 
 # The main testbench with the internal probes, which the release bench may
 # not hold, in the runs where their rules apply: idle, the half-width swath,
-# and a case whose second swath leaves stripes 0 and 1 out
+# the ring reset run with stripes 0 and 1 held back, which leaves stripes 0
+# and 1 out of its second swath and fills the write queues of half A under
+# the live reads, and back-pressure on the records
 [[extra_bench]]
 top       = "gdc_tb"
-files     = ["tb/gdc_tb.sv", "tb/gdc_gate_probes.sv"]
+files     = ["tb/gdc_tb.sv", "tb/gdc_gate_probes.sv", "tb/gdc_enable_probes.sv"]
 defines   = ["GDC_PROBES"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=idle", "+test=half", "+test=reset_ring"]
+plusargs  = ["+test=idle", "+test=half", "+test=reset_ring +stripe0_lag=60 +stripe1_lag=120", "+test=stalls +seed=7"]
 
 # BIST on the RTL: a clean run, then a stuck read data bit in each of the 16
 # macros in turn, each of which only that macro's fail bit may report
