@@ -517,7 +517,7 @@ is clear in the swath's lane enable mask, after an invalid mask has been
 replaced (section 7.2). When the cycles of the following table apply, the gates
 that it names are shut.
 
-==============================  =========================================
+==============================  ================================================
 Gates                           Shut
 ==============================  ================================================
 Every gate of the block         while the block is idle
@@ -537,8 +537,8 @@ A lane's gate may pass clock edges for some cycles after a core reset ends, so
 its rule starts at the 32nd ``clk`` cycle after ``rst_n`` rises. A half-width
 swath with mask 0011 thus leaves lanes 2 and 3, their line memories and the six
 macros of half B without a clock edge for the whole swath.
-=======
-The macro enables (``A_MEN`` and ``A_BIST_MEN``) therefore stay low in every
+
+The macro enables (``A_MEN`` and ``A_BIST_MEN``) stay low in every
 cycle in which the block is idle, and ``A_BIST_MEN`` stays low in every cycle
 outside a BIST run. Each of the 15 entries of the record output queue behind
 the output register (section 6.4) has a gate of its own, which passes a clock
