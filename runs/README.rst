@@ -93,4 +93,8 @@ Record                   Decision
 ``lanes.rst``            golden framing error stated and checked up to the
                          core reset, one-stripe swath in ``worst`` whose row
                          rate shows a cycle lost at a lane's row end
+``seed2.rst``            second mutant draw, scan-mode BIST, macro enable and
+                         record queue gate rules, survivors 25 and 105
+``release_3_1.rst``      tests and specifications after release 3.0, survivors
+                         and rewritten sequences, clean sign-off not run
 =======================  =======================================================
