@@ -13,7 +13,9 @@ reading of the plan added four cases, and the detailed design found three
 more (rows 15 to 17). A reading of the release 1.0 RTL against the
 specifications found rows 18 and 19, and a reading of the release 1.1 RTL
 against both specifications (ring, TAP and BIST, the three streams, mode
-changes and limits) found rows 20 to 25. Each row of the following table gives a
+changes and limits) found rows 20 to 25. The survivors of release 3.0's
+mutation check and the runs timed to the design led to rows 28 to 37, which
+state rules in the specifications and found no fault in the design. Each row of the following table gives a
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Sections cited are those of the Hawarden-GDC Block
 Specification.
@@ -351,6 +353,126 @@ Specification.
      - The sign-off's parasitics check passes on release 3.0.
        ``check-def-paths-bad`` shows a turned path joined and an unknown
        path statement stopping the rewrite (run record ``layout_3_0.rst``).
+   * - 28
+     - The specifications said that each gate opens on the valid signals and
+       busy state of its unit, and not when it must be shut. A gate held open
+       (mutant 93, lane 0) therefore passed every check, although the idle
+       and half-width power targets rest on the gates being shut.
+     - minor (test gap)
+     - None in the design. Section 8 now states when the block is idle, from
+       the ports alone, and which gates are then shut: every gate while
+       idle, a disabled lane and its line memory in its swaths, and the
+       golden macros of a half whose two lanes are off. A lane's rule starts
+       at the 32nd ``clk`` cycle after ``rst_n`` rises.
+     - Probe build of the testbench (gate probes, extra bench) in
+       ``+test=idle``, ``+test=half`` and the lagged ring reset run, on the
+       RTL, the mutated design and both netlists (``make check-gates``).
+       Mutants 93 and 31, a lane gate opened by the swath's first row start,
+       half B's macros read with half A and a netlist with lane 0's gate
+       enable tied high failed.
+   * - 29
+     - Macro enables held high in idle (mutant 101 of the second draw) and a
+       record queue entry gate opened on every push (mutant 95) change only
+       power in the runs, and no rule stated either.
+     - minor (test gap)
+     - None in the design. Section 8 now states that ``A_MEN`` and
+       ``A_BIST_MEN`` are low while the block is idle, that ``A_BIST_MEN`` is
+       low outside a BIST run, and that an entry gate of the record output
+       queue passes an edge only when a record is written into its entry.
+     - Enable probe build (extra bench) in ``+test=idle``, ``+test=half``,
+       the lagged ring reset run and ``+test=stalls``. Mutants 101 and 95
+       failed. Mutant 95 can also overwrite the oldest record of a full
+       queue whose write pointer is on entry 4, and no run fills the queue
+       with the pointer there.
+   * - 30
+     - Section 13.1 states that ``scan_mode`` holds the functional and BIST
+       enables of every macro low, and no run drove BIST with ``scan_mode``
+       high. A line memory enabled in scan mode (mutant 16 of the second
+       draw) and a collar that never sets its fail bit (mutant 11 of that
+       draw) passed.
+     - minor (test gap)
+     - None in the design.
+     - ``+test=bist`` repeats the memory test with ``scan_mode`` high and
+       ``scan_en`` low and expects every one of the 16 fail bits. Both
+       mutants failed.
+   * - 31
+     - BIST skipping one golden macro and still reporting its pass (mutant
+       11 of the first draw) passed the RTL bench, since only the netlist's
+       BIST check forced a fault into each macro.
+     - minor (test gap)
+     - None in the design.
+     - BIST testbench of the RTL with a stuck read bit in each of the 16
+       macros in turn (extra bench), in which exactly that macro's fail bit
+       must be set. Mutant 11 failed (fail bits 0000, expected 1000).
+   * - 32
+     - After a golden framing error the specifications said only that the
+       golden image stays undefined until a reset, so neither a user nor a
+       test could tell what the ports and the status word do until then.
+     - minor (specification)
+     - None in the design. Interface Specification section 2.4 states the
+       error's latest setting edge and, until the core reset, each port,
+       the records, every status field, staging and the end of a swath.
+     - ``+test=reset_core`` checks each rule from the short packet to the
+       core reset. Seventeen patched RTL copies, each breaking one rule,
+       failed.
+   * - 33
+     - The specifications did not say when a swath takes its staged
+       configuration, so the band shift run staged the swath after a short
+       swath at a cycle counted from the design. Its short swaths ran into
+       the next ones without a stop.
+     - minor (specification)
+     - None in the design. Interface Specification section 2.1 states that a
+       swath's configuration is staged before its first golden beat, that
+       golden row 0 waits for that beat, and that swaths can follow with or
+       without a pause, also after a height below 8 rows.
+     - ``+test=band_shift`` waits for ``defect_tlast`` of swath 1, then
+       stages swath 2 and checks STAGED right after and 512 cycles later. A
+       copy that takes the word before its golden beat failed.
+   * - 34
+     - ``OFFSET_X`` and ``OFFSET_Y`` were stated only after a swath, so a
+       status capture between bands could show either band's offset.
+     - minor (specification)
+     - None in the design. Interface Specification section 3.3 states that
+       they change when a band's first beat is compared and hold while the
+       live stream pauses before it.
+     - ``+test=band_shift`` captures the status in the pause before each band
+       and at the band's first beat. A copy that takes the offset from the
+       refinement and mutant 9 failed.
+   * - 35
+     - Row 24's clears were driven at the design's own staging cycle, which
+       the specifications did not give.
+     - minor (specification)
+     - None in the design. Interface Specification section 5 now gives the
+       staging edge (third ``clk`` edge after the ``ring_clk`` edge that
+       samples ``ring_update``) and the edge at which LIVE_FRAMING is set.
+     - ``+test=band_shift``, the three clears of row 24 driven from these
+       edges. A clear that also removes an error of its own cycle failed.
+   * - 36
+     - Row 25 took the cycle of a lane's row change and the queue's depth as
+       free. The sustained rate of a one-stripe swath and the depth of 4
+       words for each lane depend on both.
+     - minor (test gap)
+     - None in the design. Section 4 states that a lane takes the next row's
+       first beat in the cycle of its last code, so that every swath takes
+       one row in 512 cycles while the golden stream keeps up. Section 4.2
+       already gave 4 queue entries for each lane.
+     - ``+test=worst`` with a one-stripe swath whose last codes cross into
+       the packet's last beat (mutant 100 failed at 513 cycles a row), and
+       the depth check at the live port in ``+test=reset_tap`` (mutant 21
+       failed).
+   * - 37
+     - ``+test=reset_tap``, ``+test=bist`` and ``+test=band_shift`` reached
+       their cases by holds and counts tuned to the design's cycle timing,
+       so a legal change of that timing would silently stop them testing
+       what they name.
+     - minor (test gap)
+     - None in the design. Each sequence now starts from events that the
+       specifications define (golden beats, the swath's end,
+       ``defect_tlast``, stated stops and a settle bound) and fails naming
+       its case when the case is not reached.
+     - The three runs. Their reach checks failed on mutant 20, on a golden
+       row start one row later and on a status offset taken from the
+       refinement (the last two in patched RTL copies).
 
 The review also recomputed and found sound the 24-bit accumulators, the write
 rate into a filling macro, the line memory's alternate read and write, the read
