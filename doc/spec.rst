@@ -279,6 +279,12 @@ is the next beat to be accepted. A beat accepted in the current cycle is then
 covered as well, because the conditions that hold for a beat also hold for the
 earlier beats of the row.
 
+The live side waits for these conditions alone. Once they hold for the next
+beat, ``live_tready`` is high within 4 cycles, for every beat but the first of
+a swath. While the golden stream pauses, the live port therefore takes the
+offered beats up to the last one whose window is in place and waits at the
+next one.
+
 4.4 Span and edge handling
 --------------------------
 
