@@ -34,6 +34,8 @@ module gdc_tb;
   localparam int PAUSE_CYCLES   = 100;
   localparam int PAUSE_HOLD     = 64;
   localparam int COLUMN_SETTLE  = 64;
+  localparam int HELD_ROW       = 8;
+  localparam int HELD_WORDS     = 40;
   localparam int CODE_SLACK     = 4;
   localparam int MIN_HEIGHT     = 8;
   localparam int BIST_ROW       = 5;
@@ -252,6 +254,9 @@ module gdc_tb;
   int          column_held   = -1;
   int          depth_row   [2];
   int          depth_held  [2];
+  int          held_swath  = -1;
+  int          held_words  = 0;
+  int          held_beat   = -1;
 
   bit          records_checked = 1'b1;
   int          gold_cut        = -1;
@@ -2215,6 +2220,90 @@ module gdc_tb;
   endtask
 
   // ==========================================================================
+  // Live side at a held lane
+  // ==========================================================================
+
+  // Lane 3 is held inside golden row HELD_ROW of the last swath, while lanes 0 to 2 finish that
+  // row. The golden beat that completes lane 3's word held_words is held back with all that
+  // follows it, and the rest of the row of stripes 0 to 2 goes ahead of it. Live row
+  // HELD_ROW - 2 has that row as its bottom window row, so by the acceptance rule the live side
+  // takes its beats up to the one that needs word held_words - 1 of stripe 3 and waits at the
+  // next one.
+  task automatic held_lane_setup();
+    int complete_beat;
+    int beat;
+
+    held_swath = swath_count - 1;
+    if (swath_row_beats[held_swath] != 512 || swath_height[held_swath] < HELD_ROW + 3) begin
+      report_error($sformatf("case %s has no full-width last swath of %0d rows or more, so the live side cannot meet a held lane",
+                             case_name, HELD_ROW + 3));
+      held_swath = -1;
+      return;
+    end
+    beat = -1;
+    for (int words = HELD_WORDS; words < 128 && beat < 0; words++) begin
+      complete_beat = code_end_beat(held_swath, 3, HELD_ROW, 4 * words - 1);
+      beat = code_end_beat(held_swath, 3, HELD_ROW, 4 * words + 3);
+      if (complete_beat < 0 || beat <= complete_beat) begin
+        beat = -1;
+      end else begin
+        held_words = words;
+      end
+    end
+    if (beat < 0) begin
+      report_error($sformatf("no word of stripe 3 from word %0d on in row %0d of swath %0d follows a golden beat of its own, so the live side cannot meet a held lane",
+                             HELD_WORDS, HELD_ROW, held_swath));
+      held_swath = -1;
+      return;
+    end
+    for (int stripe = 0; stripe < 3; stripe++) begin
+      held_beat = send_first(held_swath, beat, stripe, HELD_ROW);
+    end
+  endtask
+
+  // Lane 3 decodes at most the six beats that it holds, one pixel a cycle, and the live side then
+  // takes at most one row of beats, one a cycle, so two row times cover both. The sources and
+  // the record sink run without gaps meanwhile.
+  task automatic held_lane_check();
+    int first;
+    int stop;
+
+    if (held_swath < 0) begin
+      return;
+    end
+    first = swath_live_start[held_swath] + (HELD_ROW - 2) * swath_row_beats[held_swath];
+    stop = first + 384 + held_words - 1;
+    wait (configured >= held_swath);
+    @(posedge clk);
+    if (gold_index > held_beat) begin
+      report_error($sformatf("golden source already past beat %0d when swath %0d was staged, so the live side cannot meet a held lane",
+                             held_beat, held_swath));
+      return;
+    end
+    gold_limit = held_beat;
+    phase = "live side at a held lane";
+    wait (live_index >= first && gold_index >= held_beat);
+    random_gaps = 1'b0;
+    random_ready = 1'b0;
+    repeat (2 * ROW_LIMIT) @(posedge clk);
+
+    $display("held lane: live side at beat %0d of row %0d of swath %0d at cycle %0d, lane 3 holding words 0 to %0d of golden row %0d",
+             live_index - first, HELD_ROW - 2, held_swath, cycle, held_words - 1, HELD_ROW);
+    if (live_index < stop) begin
+      report_error($sformatf("live side at a held lane not reached: the live side waited at beat %0d of row %0d of swath %0d while lane 3 held words 0 to %0d of golden row %0d and lanes 0 to 2 the whole row, so it held off beats up to %0d whose window was in place",
+                             live_index - first, HELD_ROW - 2, held_swath, held_words - 1, HELD_ROW, stop - first - 1));
+    end else if (live_index > stop) begin
+      report_error($sformatf("live side took beats %0d to %0d of row %0d of swath %0d while lane 3 held words 0 to %0d of golden row %0d, so beat %0d was accepted before the golden beat that completes word %0d of its bottom window row was sent",
+                             stop - first, live_index - first - 1, HELD_ROW - 2, held_swath, held_words - 1, HELD_ROW,
+                             stop - first, held_words));
+    end
+    gold_limit = swath_gold_start[held_swath + 1];
+    random_gaps = 1'b1;
+    random_ready = 1'b1;
+    phase = "traffic";
+  endtask
+
+  // ==========================================================================
   // Depth of the pending-write queue
   // ==========================================================================
 
@@ -3232,6 +3321,7 @@ module gdc_tb;
       end
 
       "stalls": begin
+        held_lane_setup();
         random_gaps = 1'b1;
         random_ready = 1'b1;
         start_traffic(1'b1);
@@ -3239,6 +3329,7 @@ module gdc_tb;
         // Live beats offered while the golden stream is held
         gold_gap = HOLD_CYCLES;
         golden_pause();
+        held_lane_check();
 
         wait (live_index >= live_count && gold_index >= gold_count);
         random_ready = 1'b0;
