@@ -94,7 +94,8 @@ Record                   Decision
                          core reset, one-stripe swath in ``worst`` whose row
                          rate shows a cycle lost at a lane's row end
 ``seed2.rst``            second mutant draw, scan-mode BIST, macro enable and
-                         record queue gate rules, survivors 25 and 105
+                         record queue gate rules, live side checked at a held
+                         lane, survivor 25
 ``release_3_1.rst``      tests and specifications after release 3.0, survivors
                          and rewritten sequences, clean sign-off not run
 =======================  =======================================================

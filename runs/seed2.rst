@@ -274,12 +274,135 @@ the swath's end whatever its timing, and with the mutant it released lane
 no run now shows a wrong record, and no test aimed at the check position
 was written in this release. Mutant 105 stays a listed survivor. By the
 main bench alone, which binds at a release, the figures are 96.7% and
-80.0%.
+80.0%. Section 6 answers mutant 105 with a test.
 
-6 Not Run
+6 Mutant 105
+============
+
+6.1 Cause
+---------
+
+The mutation check places the mutant at line 516, but the bit that it
+inverts is on pin A of the multiplexer of ``if (advance)``, which is the
+value that ``check_word`` keeps while the position check does not advance.
+While the check waits at word j, it therefore looks at j and at j xor 32 in
+turn. With bit 5 of j clear it looks at j + 32 and only waits longer, which
+is the later release of lane 3 in ``+test=reset_tap``. With bit 5 set it
+looks at j - 32, which is in place, and advances from there. For the rest of
+the row it then clears each beat against a word 32 columns before the one
+that the beat needs, so the live port may take beats whose golden words are
+missing. The mutant is not a move of the check to FB + 33 at a row end,
+which would only make the live side wait longer.
+
+A simulation build with internal monitors, which is not part of the
+repository, ran the twelve runs of the testbench before this change on an
+RTL copy with the same inversion. It counted beats cleared before the word
+that they need of their bottom window row was in place in 8 of the 12 runs
+(430 to 3,895 in each). A beat cleared early still reads the right word if
+the word arrives before the read, and otherwise it reads the row that the
+slot held six rows before. Every record still matched the model, so the
+records of these runs cannot be relied on to show the mutant.
+
+6.2 Sequence
+------------
+
+``+test=stalls`` now holds lane 3 inside golden row 8 of the last swath of
+case ``small``, which is full width. From word 40 on, the testbench finds the
+first word of stripe 3 whose last code ends in a later golden beat than the
+last code of the word before it (word 42 here), and holds back that beat
+with all that follows it. The rest of row 8 of stripes 0 to 2 goes ahead of
+it, so lanes 0 to 2 finish the row and lane 3 holds words 0 to 41. Live row
+6 has row 8 as its bottom window row. Once the golden source stands at the
+held beat and the live side has reached row 6, the sources and the record
+sink run without gaps for two row times, which covers lane 3's six held beats
+at one pixel a cycle and one row of live beats. The live side must then
+stand at beat 425, the first whose window needs word 42 of stripe 3. The
+triggers are golden beats sent, parsed by the code lengths, and the live beat
+count. Words of 32 to 63 are needed, because a hold at word 64 stopped the
+mutant at the same beat as the design.
+
+Stopping at that beat needs a rule that the specifications did not state,
+since section 4.3 of the block specification gave only when a beat may be
+accepted. It now also states: "The live side waits for these conditions
+alone. Once they hold for the next beat, ``live_tready`` is high within 4
+cycles, for every beat but the first of a swath." A simulation build with
+internal monitors, which is not part of the repository, showed
+``live_tready`` high 3 cycles after the golden buffer took word 42 at the
+release.
+
+The runs of ``+test=stalls +seed=7`` in the following table were built as
+the sign-off builds the testbench, the mutant on the mutated design of run
+``mut2_before`` and the patched copy outside the repository. The mutation
+check of run ``mut2_after`` logged the same message for mutant 105.
+
+=========================================  ===========  ======
+Input                                      Live stop    Result
+=========================================  ===========  ======
+Unmutated RTL                              beat 425     pass
+Mutant 105                                 beat 511     fail
+RTL copy with the check at FB + 33 after   beat 393     fail
+each row end
+Mutant 105, hold at word 64                beat 447     pass
+=========================================  ===========  ======
+
+The failing messages were::
+
+    ERROR at 294656.7 ns, cycle 39193 (live side at a held lane): live side
+    took beats 425 to 510 of row 6 of swath 2 while lane 3 held words 0 to 41
+    of golden row 8, so beat 425 was accepted before the golden beat that
+    completes word 42 of its bottom window row was sent
+
+    ERROR at 294656.7 ns, cycle 39193 (live side at a held lane): live side
+    at a held lane not reached: the live side waited at beat 393 of row 6 of
+    swath 2 while lane 3 held words 0 to 41 of golden row 8 and lanes 0 to 2
+    the whole row, so it held off beats up to 424 whose window was in place
+
+No record went wrong with the mutant here either, so the port check alone
+catches it.
+
+6.3 Results
+-----------
+
+The sign-off's checks were run on this change, each in a folder of its own.
+Runs ``base`` and ``bench_after`` were ``--only design,bench -j 4`` before
+and after the change, ``mut2_before`` and ``mut2_after`` the mutation check
+with ``--seed 2 -j 4``, ``mut1_after`` the default draw with ``-j 4`` and
+``gates_after`` ``--only gatesim -j 4`` on the netlists of release 3.0's
+layout. The reports of the runs after the change gave::
+
+    PASS  bench        17 of 17 items passed, 38 s
+    PASS  mutants      2 of 2 items passed, 217 s
+    PASS  gatesim      24 of 24 items passed, 109 s
+
+The figures are compared in the following table. The default draw before
+the change is run ``m1`` of run record "Tests and Specifications for 3.1".
+
+==========================================  ==============  ==============  ==========================
+Figure                                      Before          After           Runs
+==========================================  ==============  ==============  ==========================
+Seed 2, all and control caught              29/30, 19/20    29/30, 20/20    mut2_before, mut2_after
+Seed 2, main testbench alone                96.7%, 80.0%    96.7%, 85.0%    mut2_before, mut2_after
+Seed 2 survivors                            25, 105         25              mut2_before, mut2_after
+Default draw, all and control caught        29/30, 19/20    29/30, 19/20    m1, mut1_after
+Default draw, main testbench alone          28/30, 18/20    28/30, 18/20    m1, mut1_after
+Default draw survivors                      29, 110         29, 110         m1, mut1_after
+Simulated time of ``+test=stalls``          388 us          391 us          base, bench_after
+Twelve runs, sum of wall times              6.8 s           8.1 s           base, bench_after
+Gate-level runs                             not run         24 of 24        gates_after
+==========================================  ==============  ==============  ==========================
+
+The wall times vary with the machine's load by more than the change, and
+runs that did not change moved as well. Every run passed on the synthesized
+and the final netlist from three random starts and from all ones, and all 8
+runs of ``+test=stalls`` stopped the live side at beat 425.
+
+7 Not Run
 =========
 
 The probe builds ran on the RTL and on the mutated design of the draw, not
 on the netlists of the layout, since the sign-off's gate-level check runs
 the main testbench alone. The lag pairs were tried on this draw alone. Mutant 11 was not
-answered here.
+answered here. The bound of 4 cycles in section 4.3 of the block
+specification is checked at the ports only through the two row times of
+the held lane, and the hold covers lane 3 of a full-width swath alone. The
+coverage check was not run for the change of section 6.
