@@ -250,8 +250,14 @@ module gdc_tb;
   int          configured    = 0;
   bit          configs_early = 1'b0;
   int          column_held   = -1;
-  int          depth_row   [2];
-  int          depth_held  [2];
+
+  // Depth cases in run order
+  localparam int DEPTH_CASES = 8;
+  localparam int DEPTH_LANE  [DEPTH_CASES] = '{0, 1, 2, 3, 0, 3, 2, 1};
+  localparam int DEPTH_WORDS [DEPTH_CASES] = '{4, 3, 3, 3, 3, 4, 4, 4};
+  localparam int DEPTH_SWATH [DEPTH_CASES] = '{0, 0, 0, 0, 0, 2, 2, 2};
+  int          depth_row   [DEPTH_CASES];
+  int          depth_held  [DEPTH_CASES];
 
   bit          records_checked = 1'b1;
   int          gold_cut        = -1;
@@ -2218,100 +2224,142 @@ module gdc_tb;
   // Depth of the pending-write queue
   // ==========================================================================
 
-  // Swath 0 is full width, so live beats 0 to 254 of a row read half A in every cycle, and live
-  // row r-2 reads the slot of golden row r but not that of row r+1. The golden beat that completes
-  // the last few words of one half-A lane in row r is held back, with all that follows it, and
-  // the other half-A lane's rest of that row goes ahead of it. The live side waits at the start of
-  // row r-2 until the lanes have had one row time for what they hold. Live beats then run through
-  // half A without a break, so the held words meet reads and are queued, and the lane's next
-  // words go straight into the slot of row r+1. Three queued words of lane 1 must not hold off a
-  // live beat, and four of lane 0 must, because only a lane with all 4 of its entries blocked
-  // does. Lane 0 goes first, and lane 1 follows two rows or more later.
+  // In a full-width swath live beats 0 to 254 of a row read half A in every cycle and beats 255 to
+  // 510 read half B, and live row r-2 reads the slot of golden row r but not that of row r+1. The
+  // golden beat that completes the last few words of one lane in row r is held back, with all
+  // that follows it, and the other lanes' rest of that row goes ahead of it. The live side waits
+  // at the first beat of row r-2 that reads the lane's half until the lanes have had one row time
+  // for what they hold. Live beats then run through that half without a break, so the held words
+  // meet reads and are queued, and the lane's next words go straight into the slot of row r+1.
+  // Only a lane with all 4 of its entries blocked holds off a live beat, so 3 queued words of a
+  // lane must not, and 4 must before any beat needs the held words. Every lane is taken with 3
+  // words in swath 0 and with 4 in swath 2, each case two rows or more after the one before.
   task automatic queue_depth_setup();
     int from;
+    int swath;
+    int lane;
     int words;
     int complete_beat;
+    int held;
 
+    depth_row = '{default: -1};
+    swath = -1;
     from = 4;
-    for (int lane = 0; lane < 2; lane++) begin
-      words = 4 - lane;
-      depth_row[lane] = -1;
-      for (int row = from; row < swath_height[0] - 2 && depth_row[lane] < 0; row++) begin
-        complete_beat = code_end_beat(0, lane, row, 4 * (128 - words) - 1);
-        depth_held[lane] = code_end_beat(0, lane, row, 4 * (128 - words) + 3);
-        if (complete_beat >= 0 && depth_held[lane] > complete_beat) begin
-          depth_row[lane] = row;
+    for (int c = 0; c < DEPTH_CASES; c++) begin
+      lane = DEPTH_LANE[c];
+      words = DEPTH_WORDS[c];
+      if (DEPTH_SWATH[c] != swath) begin
+        swath = DEPTH_SWATH[c];
+        from = 4;
+      end
+      held = -1;
+      if (swath < swath_count) begin
+        for (int row = from; row < swath_height[swath] - 2 && depth_row[c] < 0; row++) begin
+          complete_beat = code_end_beat(swath, lane, row, 4 * (128 - words) - 1);
+          held = code_end_beat(swath, lane, row, 4 * (128 - words) + 3);
+          if (complete_beat >= 0 && held > complete_beat) begin
+            depth_row[c] = row;
+          end
         end
       end
-      if (swath_row_beats[0] != 512 || depth_row[lane] < 0) begin
-        report_error($sformatf("case %s has no row in swath 0 whose last %0d words of stripe %0d follow a golden beat of their own, so the depth of the pending-write queue cannot be checked",
-                               case_name, words, lane));
-        depth_row[lane] = -1;
-        return;
+      if (swath >= swath_count || swath_row_beats[swath] != 512 || depth_row[c] < 0) begin
+        report_error($sformatf("case %s has no row in swath %0d whose last %0d words of stripe %0d follow a golden beat of their own, so the depth of the pending-write queue cannot be checked",
+                               case_name, swath, words, lane));
+        depth_row[c] = -1;
+        continue;
       end
-      depth_held[lane] = send_first(0, depth_held[lane], 1 - lane, depth_row[lane]);
-      from = depth_row[lane] + 2;
+
+      // Other lanes' rest of the row ahead of the held beat
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          depth_held[c] = send_first(swath, held, other, depth_row[c]);
+        end
+      end
+      from = depth_row[c] + 2;
     end
   endtask
 
-  task automatic queue_depth_check(input int lane);
-    int row;
+  task automatic queue_depth_check(input int depth_case);
+    int swath;
+    int lane;
     int words;
+    int half;
+    int row;
     int hold_beat;
+    int reads;
+    int column;
     int limit_saved;
     int taken;
     int misses;
     int missed_beat;
+    int missed_taken;
     longint missed_cycle;
+    string half_name;
 
-    if (depth_row[lane] < 0) begin
+    if (depth_row[depth_case] < 0) begin
       return;
     end
-    row = depth_row[lane];
-    words = 4 - lane;
-    hold_beat = swath_live_start[0] + (row - 2) * swath_row_beats[0];
+    swath = DEPTH_SWATH[depth_case];
+    lane = DEPTH_LANE[depth_case];
+    words = DEPTH_WORDS[depth_case];
+    half = lane / 2;
+    half_name = half ? "B" : "A";
+    row = depth_row[depth_case];
+
+    // Beats that read the half, and the first that needs a held word
+    reads = 255 + half;
+    column = 128 * lane + 127 - words - 255 * half;
+    hold_beat = swath_live_start[swath] + (row - 2) * swath_row_beats[swath] + 255 * half;
+
+    // feed_configs moves gold_limit no more once the next swath is staged
     live_limit = hold_beat;
-    wait (configured >= 1);
+    wait (configured > swath || configured >= swath_count - 1);
     @(posedge clk);
-    if (gold_index > depth_held[lane]) begin
+    if (gold_index > depth_held[depth_case]) begin
       report_error($sformatf("golden source already past beat %0d, so the depth of the pending-write queue cannot be checked",
-                             depth_held[lane]));
+                             depth_held[depth_case]));
       return;
     end
     limit_saved = gold_limit;
-    gold_limit = depth_held[lane];
-    wait (live_index >= hold_beat && gold_index >= depth_held[lane]);
+    gold_limit = depth_held[depth_case];
+    wait (live_index >= hold_beat && gold_index >= depth_held[depth_case]);
     repeat (ROW_LIMIT) @(posedge clk);
 
-    // Release, then live beats 0 to 254 of the row
+    // Release, then the live beats that read the half
     phase = "pending-write queue depth";
-    $display("queue depth: lane %0d's last %0d words of row %0d of swath 0 released at cycle %0d", lane, words, row, cycle);
+    $display("queue depth: lane %0d's last %0d words of row %0d of swath %0d released at cycle %0d",
+             lane, words, row, swath, cycle);
     gold_limit = limit_saved;
     live_limit = live_count;
     taken = 0;
     misses = 0;
     missed_beat = -1;
+    missed_taken = -1;
     missed_cycle = 0;
-    while (taken < 255) begin
+    while (taken < reads) begin
       @(posedge clk);
       if (live_tvalid && live_tready) begin
         taken++;
       end else begin
         if (misses == 0) begin
           missed_beat = hold_beat + taken;
+          missed_taken = taken;
           missed_cycle = cycle;
         end
         misses++;
       end
     end
-    $display("queue depth: live beats waited %0d cycles over half A with lane %0d's %0d words queued", misses, lane, words);
-    if (words < 4 && misses > 0) begin
-      report_error($sformatf("live beat %0d (row %0d of swath 0) waited at cycle %0d while lane %0d had %0d words in the pending-write queue, fewer than its 4 entries",
-                             missed_beat, row - 2, missed_cycle, lane, words));
-    end
-    if (words == 4 && misses == 0) begin
-      report_error($sformatf("depth of the pending-write queue not reached: lane %0d's last 4 words of row %0d of swath 0 were queued under reads of half A, and no live beat waited",
-                             lane, row));
+    $display("queue depth: live beats waited %0d cycles over half %s with lane %0d's %0d words queued",
+             misses, half_name, lane, words);
+    if (misses > 0 && missed_taken >= column) begin
+      report_error($sformatf("depth of the pending-write queue not reached: live beat %0d (row %0d of swath %0d) first waited at cycle %0d and needs lane %0d's held words of row %0d, so they were not all queued under reads of half %s",
+                             missed_beat, row - 2, swath, missed_cycle, lane, row, half_name));
+    end else if (words < 4 && misses > 0) begin
+      report_error($sformatf("live beat %0d (row %0d of swath %0d) waited at cycle %0d while lane %0d had %0d words in the pending-write queue, fewer than its 4 entries",
+                             missed_beat, row - 2, swath, missed_cycle, lane, words));
+    end else if (words == 4 && misses == 0) begin
+      report_error($sformatf("depth of the pending-write queue not reached: lane %0d's last 4 words of row %0d of swath %0d were queued under reads of half %s, and no live beat waited",
+                             lane, row, swath, half_name));
     end
     phase = "traffic";
   endtask
@@ -3299,9 +3347,17 @@ module gdc_tb;
         start_traffic(1'b1);
         fork
           begin
-            queue_depth_check(0);
-            queue_depth_check(1);
+            for (int c = 0; c < DEPTH_CASES; c++) begin
+              if (DEPTH_SWATH[c] < 2) begin
+                queue_depth_check(c);
+              end
+            end
             queue_column_hold();
+            for (int c = 0; c < DEPTH_CASES; c++) begin
+              if (DEPTH_SWATH[c] >= 2) begin
+                queue_depth_check(c);
+              end
+            end
           end
         join_none
         reset_tap_mid_access();
