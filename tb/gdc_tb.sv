@@ -2232,8 +2232,10 @@ module gdc_tb;
   // for what they hold. Live beats then run through that half without a break, so the held words
   // meet reads and are queued, and the lane's next words go straight into the slot of row r+1.
   // Only a lane with all 4 of its entries blocked holds off a live beat, so 3 queued words of a
-  // lane must not, and 4 must before any beat needs the held words. Every lane is taken with 3
-  // words in swath 0 and with 4 in swath 2, each case two rows or more after the one before.
+  // lane must not, and 4 must before any beat needs the held words. A case of 4 words alone cannot
+  // tell a lane of 3 entries from one of 4, so every lane takes both. Swath 0 has lane 0 with 4
+  // words and then every lane with 3, and swath 2 has lanes 3, 2 and 1 with 4, each case two rows
+  // or more after the one before.
   task automatic queue_depth_setup();
     int from;
     int swath;
@@ -2311,7 +2313,7 @@ module gdc_tb;
     column = 128 * lane + 127 - words - 255 * half;
     hold_beat = swath_live_start[swath] + (row - 2) * swath_row_beats[swath] + 255 * half;
 
-    // feed_configs moves gold_limit no more once the next swath is staged
+    // Once the next swath is staged, feed_configs leaves gold_limit alone until this swath ends
     live_limit = hold_beat;
     wait (configured > swath || configured >= swath_count - 1);
     @(posedge clk);
