@@ -235,3 +235,158 @@ Other draws of the mutation check (``--seed``) were not run. The lane
 latency was moved by one and two cycles, and no other timing change of the
 design was tried. The wall times of the runs vary with the load of the
 machine by more than the change in simulated time.
+
+9 Depth on All Four Lanes
+=========================
+
+9.1 Check
+---------
+
+The check of section 3 covered lanes 0 and 1 of half A. Each lane owns 4
+entries (Block Specification, section 4.2), and a live beat is held off only
+while one lane has all 4 of its entries blocked by the read of that beat
+(section 4.3). Each lane therefore needs two cases. With 3 words queued no
+live beat may wait, which fails a lane that has lost an entry, because its 3
+words then fill all it has. With 4 words queued a live beat must wait, which
+fails a lane that keeps a fifth entry or lacks the hold-off rule. A single
+case of 4 words cannot tell 3 entries from 4, since the live side waits
+either way, so a short lane 0 or lane 3 would pass a check that gave those
+lanes 4 words only.
+
+``+test=reset_tap`` now runs the eight cases of the following table (commit
+98d38f8). Swaths 0 and 2 of case ``small`` are full width. Each case takes
+the first row of its swath from row 4 on, and two rows or more after the
+case before it, in which the lane's held words follow a golden beat of their
+own. The live
+waits are those of run ``depth_bench``.
+
+=====  ====  ====  =====  =====  ===  ==========
+Order  Lane  Half  Words  Swath  Row  Live waits
+=====  ====  ====  =====  =====  ===  ==========
+1      0     A     4      0      5    3
+2      1     A     3      0      7    0
+3      2     B     3      0      9    0
+4      3     B     3      0      11   0
+5      0     A     3      0      13   0
+6      3     B     4      2      4    3
+7      2     B     4      2      6    3
+8      1     A     4      2      8    3
+=====  ====  ====  =====  =====  ===  ==========
+
+For a lane of half B the live side waits at beat 255 of row r-2, the first
+beat that reads half B, and the next 256 beats read half B in every cycle.
+The rest of row r of every other lane now goes ahead of the held beat, so
+that the live beats before beat 255 find their words. A case fails as not
+reached when its first live wait falls at or after the first beat that needs
+a held word, because the column rule could then have caused that wait. With
+3 words and no wait, every beat up to the one that needs the last held word
+was taken under a read of the half, so all three words were queued. The
+swath 2 cases run after the column wait of section 2.
+
+A simulation build with internal monitors, which is not part of the
+repository, showed on the unmutated RTL that each case filled exactly 3 or 4
+entries of its own lane and none of another lane. The hold-off signal of the
+half was high for 3 cycles in each case of 4 words and never in a case of 3,
+and no lane stopped on its queue.
+
+9.2 Bad Inputs
+--------------
+
+The mutant was run on the mutated design of run ``depth_mutants``. The
+patched RTL copies and the spoilt testbench lay in a scratch folder outside
+the repository. A short lane takes its entry 3 together with entry 0 while
+entry 3 is free, like mutant 21. The results are given in the following
+table.
+
+==============================================  ======================  ======
+Input                                           Case that failed        Result
+==============================================  ======================  ======
+Unmutated RTL                                   none                    pass
+Mutant 21 (allocation bit of half A stuck)      lane 1, 3 words         fail
+Short lane 3 (half B)                           lane 3, 3 words         fail
+Short lane 2 (half B)                           lane 2, 3 words         fail
+Short lane 0 (half A)                           lane 0, 3 words         fail
+Half B without the rule for 4 blocked entries   lanes 3 and 2, 4 words  fail
+Golden source released 200 cycles after the     lanes 0 and 2, both     fail
+live side                                       word counts
+Previous testbench on the three short lanes     none                    pass
+==============================================  ======================  ======
+
+The failing messages were, for mutant 21, short lane 3, half B without the
+rule and the late golden source::
+
+    ERROR at 45908.7 ns, cycle 6106 (pending-write queue depth): live beat
+    2576 (row 5 of swath 0) waited at cycle 5864 while lane 1 had 3 words in
+    the pending-write queue, fewer than its 4 entries
+
+    ERROR at 72439.7 ns, cycle 9635 (pending-write queue depth): live beat
+    4881 (row 9 of swath 0) waited at cycle 9394 while lane 3 had 3 words in
+    the pending-write queue, fewer than its 4 entries
+
+    ERROR at 185194.7 ns, cycle 24633 (pending-write queue depth): depth of
+    the pending-write queue not reached: lane 3's last 4 words of row 4 of
+    swath 2 were queued under reads of half B, and no live beat waited
+
+    ERROR at 34985.0 ns, cycle 4653 (pending-write queue depth): depth of the
+    pending-write queue not reached: live beat 1659 (row 3 of swath 0) first
+    waited at cycle 4427 and needs lane 0's held words of row 5, so they were
+    not all queued under reads of half A
+
+Short lanes 2 and 0 failed in the same way in live rows 7 and 11 of swath 0.
+
+9.3 Results
+-----------
+
+Run ``base_bench`` is the bench check at commit da17c3c. Runs
+``depth_bench``, ``depth_mutants`` and ``depth_gatesim`` are ``signoff run
+signoff/gdc.toml`` with ``--only design,bench``, ``--only mutants`` (the
+default draw) and ``--only gatesim`` (on the netlists of the working build),
+each with ``-j 4``, at commit 98d38f8. The figures are given in the following
+table.
+
+==========================================  ==============  ==============  ========================
+Figure                                      Before          After           Run after
+==========================================  ==============  ==============  ========================
+Mutants caught, all and control             29/30, 19/20    29/30, 19/20    ``depth_mutants``
+Same, main testbench alone                  28/30, 18/20    28/30, 18/20    ``depth_mutants``
+Lanes checked with 3 words, with 4 words    1, 1            4, 4            ``depth_bench``
+Simulated time of ``+test=reset_tap``       218 us          247 us          ``depth_bench``
+Twelve runs, sum of wall times              6.5 s           6.9 s           ``depth_bench``
+Seed 2, all and control                     29/30, 19/20    29/30, 19/20    ``depth_mutants_seed2``
+Seed 2, main testbench alone                29/30, 16/20    29/30, 16/20    ``depth_mutants_seed2``
+Gate-level runs                             24 of 24        24 of 24        ``depth_gatesim``
+==========================================  ==============  ==============  ========================
+
+Run ``depth_mutants_seed2`` is the mutation check with ``--seed 2 -j 4`` at
+the same commit. The before figures come from run ``base_bench``, and those
+of the mutation and gate-level checks from runs ``m1``, ``m2`` and ``g1`` of
+run record "Tests and Specifications for 3.1". The survivors are mutants 29
+and 110 of the default draw and mutants 25 and 105 of the second, as before.
+Mutant 21 of the default draw and mutant 3 of the second are caught by
+``+test=reset_tap``, the latter by the case of lane 0 with 4 words. The
+reports gave::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 37 s
+    figures: bench_row_cycles=512 bench_latency_cycles=9
+    PASS  mutants      2 of 2 items passed, 283 s
+    PASS  mutants      2 of 2 items passed, 237 s
+    PASS  gatesim      24 of 24 items passed, 139 s
+
+Every case gave the same live waits as on the RTL on the synthesized and the
+final netlist, from three random starts and from all ones. Commit 3241cb6
+changed only comments of the testbench, and the bench check passed on it
+again (run ``depth_bench2``, same live waits, 7.5 s for the twelve runs).
+
+9.4 Not Checked
+---------------
+
+Each case starts from an empty queue with the other lane of the half idle,
+so the entries fill in the same order every time, and neither two lanes of a
+half queued together nor the rule that words of a lane's next row do not
+count towards a hold-off is reached. How long the live side waits with 4
+words is not checked, because the specification states no bound. A lane
+stopped by a full queue does not show at the ports. The rows depend on how
+the codes of case ``small`` fall into golden beats, and the setup fails with
+a message that names the lane when no row fits. The coverage check was not
+run for this change.
