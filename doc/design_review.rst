@@ -14,10 +14,10 @@ more (rows 15 to 17). A reading of the release 1.0 RTL against the
 specifications found rows 18 and 19, and a reading of the release 1.1 RTL
 against both specifications (ring, TAP and BIST, the three streams, mode
 changes and limits) found rows 20 to 25. The survivors of release 3.0's
-mutation check and the runs timed to the design led to rows 28 to 37, which
-state rules in the specifications and found no fault in the design. Each row of the following table gives a
-failing case, its severity, the fix or the reason for none, and the test or run
-that covers it. Sections cited are those of the Hawarden-GDC Block
+mutation check and the runs timed to the design led to rows 28 to 38,
+which state rules in the specifications and found no fault in the design.
+Each row of the following table gives a failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. Sections cited are those of the Hawarden-GDC Block
 Specification.
 
 .. list-table::
@@ -458,8 +458,10 @@ Specification.
        already gave 4 queue entries for each lane.
      - ``+test=worst`` with a one-stripe swath whose last codes cross into
        the packet's last beat (mutant 100 failed at 513 cycles a row), and
-       the depth check at the live port in ``+test=reset_tap`` (mutant 21
-       failed).
+       the depth check at the live port in ``+test=reset_tap``, where each
+       lane queues 3 words that must not hold off a live beat and 4 that
+       must. Mutant 21 and copies with lane 0, 2 or 3 one entry short
+       failed, and so did copies of half B without the hold-off.
    * - 37
      - ``+test=reset_tap``, ``+test=bist`` and ``+test=band_shift`` reached
        their cases by holds and counts tuned to the design's cycle timing,
@@ -473,6 +475,22 @@ Specification.
      - The three runs. Their reach checks failed on mutant 20, on a golden
        row start one row later and on a status offset taken from the
        refinement (the last two in patched RTL copies).
+   * - 38
+     - A position check that clears a live beat against a golden word 32
+       columns too early (mutant 105 of the second draw) passed, because a
+       beat cleared early still read the right word in every run. Section
+       4.3 gave when a live beat may be accepted but not that the port
+       waits for nothing else.
+     - minor (specification)
+     - None in the design. Section 4.3 now states that the live side waits
+       for the acceptance conditions alone, and that ``live_tready`` is high
+       within 4 cycles once they hold for the next beat, except at a
+       swath's first beat.
+     - ``+test=stalls`` holds lane 3 inside a golden row from a word of 32
+       to 63 on, lets both streams run for two row times and checks that
+       the live side stands exactly at the first beat that needs the held
+       word. Mutant 105 and a copy that restarts the check 32 words on
+       failed.
 
 The review also recomputed and found sound the 24-bit accumulators, the write
 rate into a filling macro, the line memory's alternate read and write, the read
