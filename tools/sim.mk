@@ -172,7 +172,7 @@ check-gates: $(GATE_NETLISTS) | $(SIM_DIR)
 	for netlist in $(GATE_NETLISTS); do \
 	  for run in $(GATE_RUNS); do \
 	    log=$(SIM_DIR)/gates_$$(basename $$netlist .v)_$$run.log; \
-	    $(call sim_run,gdc_tb,$$netlist tb/gdc_gate_probes.sv,+define+GDC_PROBES +test=$$run +probe_counts,$$log); \
+	    $(call sim_run,gdc_tb,$$netlist tb/gdc_gate_probes.sv tb/gdc_enable_probes.sv,+define+GDC_PROBES +test=$$run +probe_counts,$$log); \
 	    status=$$?; \
 	    if $(call gate_verdict,$$log); then passed=$$((passed + 1)); word=pass; else word=FAIL; fi; \
 	    echo "$$netlist $$run $$word: $$(grep -s -m 1 "^clock gate probes" $$log)"; \
@@ -189,7 +189,7 @@ check-gates-bad: $(SIM_NETLIST) | $(SIM_DIR)
 	@start=$$(date +%s); \
 	$(NETLIST_SPOIL) $(SIM_NETLIST) $(SIM_DIR)/gates_bad.v $(SIM_PORT_MODELS) --open-gate "lane[0].u_lane.u_gate"; \
 	spoilt=$$?; \
-	$(call sim_run,gdc_tb,$(SIM_DIR)/gates_bad.v tb/gdc_gate_probes.sv,+define+GDC_PROBES +test=idle,$(SIM_DIR)/gates_bad.log); \
+	$(call sim_run,gdc_tb,$(SIM_DIR)/gates_bad.v tb/gdc_gate_probes.sv tb/gdc_enable_probes.sv,+define+GDC_PROBES +test=idle,$(SIM_DIR)/gates_bad.log); \
 	status=$$?; \
 	grep -s -m 1 "clock gate lane" $(SIM_DIR)/gates_bad.log; \
 	$(call sim_verdict,$@,[ $$spoilt -eq 0 ] && ! $(call gate_verdict,$(SIM_DIR)/gates_bad.log) \
