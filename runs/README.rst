@@ -97,4 +97,6 @@ Record                   Decision
                          record queue gate rules, survivors 25 and 105
 ``release_3_1.rst``      tests and specifications after release 3.0, survivors
                          and rewritten sequences, clean sign-off not run
+``proofs.rst``           mutant 29 proved unobservable by an offset bound,
+                         mutant 110 left without an answer
 =======================  =======================================================
