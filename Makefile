@@ -45,6 +45,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/power.mk
+include tools/proofs.mk
 include flow/handoff.mk
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
