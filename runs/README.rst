@@ -98,4 +98,6 @@ Record                   Decision
                          lane, survivor 25
 ``release_3_1.rst``      tests and specifications after release 3.0, survivors
                          and rewritten sequences, clean sign-off not run
+``proofs.rst``           mutant 29 proved unobservable by an offset bound,
+                         mutant 110 left without an answer
 =======================  =======================================================
