@@ -5,6 +5,9 @@
 DESIGN  := gdc
 THREADS := 8
 
+# The includes below define targets of their own, so the default is named
+.DEFAULT_GOAL := all
+
 include flow/config.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
