@@ -14,8 +14,9 @@ more (rows 15 to 17). A reading of the release 1.0 RTL against the
 specifications found rows 18 and 19, and a reading of the release 1.1 RTL
 against both specifications (ring, TAP and BIST, the three streams, mode
 changes and limits) found rows 20 to 25. The survivors of release 3.0's
-mutation check and the runs timed to the design led to rows 28 to 38,
-which state rules in the specifications and found no fault in the design.
+mutation check and the runs timed to the design led to rows 28 to 40.
+They state rules in the specifications and list what stays unanswered, and
+they found no fault in the design.
 Each row of the following table gives a failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Sections cited are those of the Hawarden-GDC Block
 Specification.
@@ -491,6 +492,34 @@ Specification.
        the live side stands exactly at the first beat that needs the held
        word. Mutant 105 and a copy that restarts the check 32 words on
        failed.
+   * - 39
+     - The column select of the compare stage decodes whole x offsets of -4
+       to 3, and the registration gives whole offsets of -2 to 2 only (4
+       times the column less 2, plus a fraction of -2 to 2 quarter pixels).
+       Its logic for -4, -3 and 3 serves no reachable case, so a fault
+       there (mutant 29) cannot be seen.
+     - minor (area)
+     - None in this release, whose RTL stays release 3.0's. The next RTL
+       change can narrow the select to plus or minus ``RADIUS`` and state
+       the offset range in section 2.
+     - A property check of the registration and compare units from reset
+       (``make offset-range``) proves the x offset never below -12 quarter
+       pixels, which leaves the mutated tap unreachable; a copy reset to -13
+       failed. The equivalence checker gave no answer on the same units in
+       1,200 s, and the bound of -8 to 8 was not proved.
+   * - 40
+     - Mutant 110 (the golden row start pulse left out of the core reset)
+       and mutant 25 of the second draw (lane 2's pixel stage moving one
+       pixel while the lane is stopped) survive.
+     - minor (test gap)
+     - None. With mutant 110 the pulse lasts at most until the first clock
+       edge of the reset, which the synchronizer holds for at least two
+       edges, and the lanes take it only into registers held in reset.
+       Mutant 25 changes only the line memory's data pins in cycles
+       without a write. Both were read from the RTL.
+     - No run. The equivalence checker told mutant 110 apart only inside
+       the reset at the golden unit's ports and gave no answer for the
+       block in 851 s. Both stay listed as survivors.
 
 The review also recomputed and found sound the 24-bit accumulators, the write
 rate into a filling macro, the line memory's alternate read and write, the read
