@@ -615,8 +615,29 @@ File                    Release 2.0         Release 3.0         Change
 ``gdc_shift.sdc``       f06d992f6a0d179a    c5e5a4a197d05992    reference registers of the budgets
 ======================  ==================  ==================  ====================================
 
+11 Release 3.1
+==============
 
-11 Known Limits and Open Items
+Release 3.1 changes the testbench, the specifications and the project's own
+checks, and none of the views. The layout is release 3.0's, with the same
+routed DEF. Every view of section 10 has release 3.0's checksum except
+``gdc.gds``, which holds its time of writing. Two builds of release 3.1 gave
+GDS files with different checksums and no difference in any cell, layer or
+shape when read back. The rules now stated in the specifications that
+concern the chip's side of the streams are the following:
+
+- A swath's configuration must be staged before its first golden beat is
+  sent, and swaths may follow one another with or without a pause
+  (Interface Specification, section 2.1).
+- After a golden framing error, the ports, the records and the status word
+  behave as given in the Interface Specification, section 2.4, until the
+  next core reset.
+- Once the acceptance conditions hold for the next live beat,
+  ``live_tready`` is high within 4 cycles, except at the first beat of a
+  swath (Block Specification, section 4.3).
+
+
+12 Known Limits and Open Items
 ==============================
 
 The block has these known limits:

@@ -96,8 +96,9 @@ Record                   Decision
 ``seed2.rst``            second mutant draw, scan-mode BIST, macro enable and
                          record queue gate rules, live side checked at a held
                          lane, survivor 25
-``release_3_1.rst``      tests and specifications after release 3.0, survivors
-                         and rewritten sequences, clean sign-off not run
+``release_3_1.rst``      release 3.1, tests and specifications after release
+                         3.0, survivors and rewritten sequences, whole
+                         sign-off and release runs pass
 ``proofs.rst``           mutant 29 proved unobservable by an offset bound,
                          mutant 110 left without an answer
 =======================  =======================================================

@@ -47,11 +47,10 @@ Budget                      1,200 s wall, 4 threads
 
 The first unit was the reset synchronizer with the golden unit
 (``tb/proofs/gdc_proof_start.sv``), with every other input free. The checker
-told the mutant apart in 1 s::
-
-    Found difference for PO: row_start[0] (index 0)
-    diagnosis: points that differ, with registers paired by name or behaviour (1): _4856_[0]:clear
-    Verdict: NOT-EQUIVALENT (exit 1)
+told the mutant apart in 1 s (exit 1, not equivalent), with a difference at
+``row_start[0]`` traced to the clear of the paired ``start_q`` register. The
+checker's lines of every job are kept in "Log Excerpts of the Proofs" in the
+tools folder.
 
 The difference is real at the unit's ports. When ``rst_n`` falls during a
 row start pulse, the RTL clears ``start_q`` at once, and the mutant holds it
@@ -59,12 +58,10 @@ until the next clock edge, so ``row_start`` and ``row_first`` stay high for
 the rest of that cycle while the core is in reset. The lanes take
 ``row_start`` only into registers that are held in reset and into clock gate
 enables, so the whole block was checked next (three clocks and their three
-resets). It gave no answer::
-
-    diagnosis: no trace: runs made paired registers differ, but no port showed it;
-        4874 registers of the golden stayed unknown
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-        used up its share at 851 s; no-proof no relation between the registers was found
+resets). It gave no answer (exit 2) when its search for a relation
+between the registers used up its budget at 851 s. Runs made paired
+registers differ, but no port showed a difference, and 4,874 registers of
+the RTL side stayed unknown.
 
 Mutant 110 stays listed. No port difference was found, and none was proved
 absent. The trace of the unit check shows ``start_q`` of the mutant held
@@ -77,12 +74,9 @@ reset). That trace was therefore not used as the reason above.
 
 The registration unit and the compare unit were checked together
 (``tb/proofs/gdc_proof_offset.sv``), with the window bus and the thresholds
-free. The checker gave no answer::
-
-    diagnosis: no trace: from the state after the reset that was found, no run
-        reaches a case in which the designs part
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-        used up its share at 727 s; no-proof no relation between the registers was found
+free. The checker gave no answer (exit 2) when its search for a relation
+used up its budget at 727 s. It found no run from the reset state in which
+the two designs part, which is not a proof.
 
 The equivalence needs a bound on the offset that pairing registers cannot
 give, so a property check of the open tools stood in for this step
@@ -117,14 +111,14 @@ offset range in the Block Specification.
 Each check was seen to fail on a bad input in a scratch copy, as given in the
 following table.
 
-===================  ================================  ===========================================
-Check                Bad input                         Result
-===================  ================================  ===========================================
-``proofs-bad``       ``take_q`` reset to 1             ``Found difference for PO: gold_take``,
-                     (``bad_take_reset.patch``)        exit 1 after 1 s
-``offset-range-bad`` ``current_x`` reset to -13        ``engine_0 (abc pdr) returned FAIL``
-                     (``bad_current_reset.patch``)
-===================  ================================  ===========================================
+====================  ================================  ===========================================
+Check                 Bad input                         Result
+====================  ================================  ===========================================
+``proofs-bad``        ``take_q`` reset to 1             difference at ``gold_take``,
+                      (``bad_take_reset.patch``)        exit 1 after 1 s
+``offset-range-bad``  ``current_x`` reset to -13        ``engine_0 (abc pdr) returned FAIL``
+                      (``bad_current_reset.patch``)
+====================  ================================  ===========================================
 
 The property engine writes no trace of the multiclock model, so that run
 ends in an error after the FAIL.
