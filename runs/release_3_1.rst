@@ -145,7 +145,8 @@ The figures of release 3.1 are compared with release 3.0's in the
 following table. The second draw was run on the working build of commit
 5066607, whose testbench is the release's (``signoff run signoff/gdc.toml
 --only mutants --seed 2 -j 4``, run ``m2``), and CI on a fresh clone of
-commit 28a2112 with an empty ``HOME`` and only ``PATH``.
+commit e1298d6 with an empty ``HOME`` and only ``PATH`` (9 steps passed,
+0 failed; a clone of 28a2112 took 440 s).
 
 ===========================================  ==================  ==================  ===============
 Figure                                       Release 3.0         Release 3.1         Run
@@ -157,7 +158,7 @@ Seed 2, main testbench alone                 not measured        96.7%, 85.0%   
 Lines and branches covered                   98.66%, 97.61%      99.02%, 98.21%      release-3.1
 Main testbench, 12 runs on the RTL           7.3 s               7.4 s               release-3.1
 Gate-level runs                              24 of 24            24 of 24            release-3.1
-CI, all steps                                356 s               440 s               fresh clone
+CI, all steps                                356 s               397 s               fresh clone
 ===========================================  ==================  ==================  ===============
 
 The release run counts the main testbench alone and sets aside mutant 31,
