@@ -72,6 +72,17 @@ module gdc #(
     .rst_n_out (core_rst_n)
   );
 
+  // The ring reset, released on clk for the core's side of the status
+  // handshake
+  logic sts_rst_n;
+
+  gdc_reset_sync u_ring_reset_sync (
+    .clk       (clk),
+    .rst_n     (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (sts_rst_n)
+  );
+
   // Chains are stitched in the layout
   assign scan_out = '0;
 
@@ -487,6 +498,7 @@ module gdc #(
   gdc_config u_config (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .sts_rst_n          (sts_rst_n),
     .scan_en            (scan_en),
     .cfg_req            (cfg_req),
     .cfg_data           (cfg_data),
@@ -515,6 +527,7 @@ module gdc #(
   gdc_tap u_tap (
     .tap_tck    (tap_tck),
     .tap_trst_n (tap_trst_n),
+    .core_rst_n (rst_n),
     .tap_tms    (tap_tms),
     .tap_tdi    (tap_tdi),
     .tap_tdo    (tap_tdo),

@@ -5,6 +5,7 @@
 module gdc_config (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              sts_rst_n,
   input  logic              scan_en,
 
   // Ring handshakes
@@ -96,11 +97,13 @@ module gdc_config (
     .q     (cfg_req_sync)
   );
 
+  // The status handshake is reset with the ring, not with the core, so that
+  // a core reset leaves an acknowledge that the ring may still act on
   gdc_sync #(
     .WIDTH (1)
   ) u_sts_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (sts_rst_n),
     .d     (sts_req),
     .q     (sts_req_sync)
   );
@@ -112,7 +115,7 @@ module gdc_config (
   // cfg_data is stable from the request until the acknowledge is seen
   assign stage       = cfg_req_sync & ~cfg_ack_q;
   assign cfg_release = ~cfg_req_sync & cfg_ack_q;
-  assign capture     = sts_req_sync & ~sts_ack_q;
+  assign capture     = sts_req_sync & ~sts_ack_q & rst_n;
   assign sts_release = ~sts_req_sync & sts_ack_q;
 
   // The live copy reloads only when the golden copy has changed since, so
@@ -165,10 +168,20 @@ module gdc_config (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack_q <= 1'b0;
-      sts_ack_q <= 1'b0;
     end else begin
       cfg_ack_q <= cfg_req_sync;
-      sts_ack_q <= sts_req_sync;
+    end
+  end
+
+  // The status acknowledge rises only with a capture, which waits for the
+  // core to leave reset, and falls with the request. A request that was
+  // acknowledged before a core reset is therefore not captured again, and
+  // the word that the ring loads stays as it was
+  always_ff @(posedge gclk or negedge sts_rst_n) begin
+    if (!sts_rst_n) begin
+      sts_ack_q <= 1'b0;
+    end else begin
+      sts_ack_q <= capture | (sts_ack_q & sts_req_sync);
     end
   end
 
@@ -257,7 +270,8 @@ module gdc_config (
   // Status register
   // ==========================================================================
 
-  // Held while sts_ack is high, which qualifies the crossing to the ring
+  // Held while sts_ack is high, which qualifies the crossing to the ring.
+  // Neither reset changes it
   always_ff @(posedge gclk) begin
     if (capture) begin
       status_q <= {pending_q,

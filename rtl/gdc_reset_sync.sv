@@ -1,5 +1,5 @@
 // ============================================================================
-// gdc_reset_sync.sv  Core reset synchronizer with scan bypass
+// gdc_reset_sync.sv  Reset synchronizer with scan bypass
 // ============================================================================
 
 module gdc_reset_sync (

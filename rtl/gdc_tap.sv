@@ -5,6 +5,7 @@
 module gdc_tap (
   input  logic        tap_tck,
   input  logic        tap_trst_n,
+  input  logic        core_rst_n,
   input  logic        tap_tms,
   input  logic        tap_tdi,
   output logic        tap_tdo,
@@ -51,6 +52,7 @@ module gdc_tap (
   logic [31:0] dr_q;
   logic        run_q;
   logic        tdo_q;
+  logic        done_rst_n;
   logic        done_sync;
   logic        done_seen;
   logic [17:0] status;
@@ -118,11 +120,15 @@ module gdc_tap (
   // BIST status
   // ==========================================================================
 
+  // A core reset clears the done flag and the fail bits at once, so it
+  // clears the synchronized done flag at the same time
+  assign done_rst_n = tap_trst_n & core_rst_n;
+
   gdc_sync #(
     .WIDTH (1)
   ) u_done_sync (
     .clk   (tap_tck),
-    .rst_n (tap_trst_n),
+    .rst_n (done_rst_n),
     .d     (mbist_done),
     .q     (done_sync)
   );
