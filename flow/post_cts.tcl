@@ -10,14 +10,20 @@ read_sdc $::env(GDC_SDC)
 # Macro clocks ahead of their writers
 # The tree builder balances each macro's clock pin with the registers of its
 # gated branch, so a macro was clocked after the lane registers that write it
-# and its long input hold was met with buffer chains. Each macro pin is moved
-# up its branch to the highest net of the same polarity, which clocks the
-# macro earlier and also gives its read path that time
+# and its long input hold was met with buffer chains. Each macro's clock pins
+# are moved up its branch to the highest net of the same polarity, which
+# clocks the macro earlier and also gives its read path that time. A_BIST_CLK
+# moves with A_CLK because the macro reads from it in BIST, while its Liberty
+# times every read from A_CLK
+set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+foreach inst $macros {
   set clock_pin [$inst findITerm A_CLK]
+  set bist_pin [$inst findITerm A_BIST_CLK]
   set branch [$clock_pin getNet]
   set net $branch
   set inversions 0
@@ -38,6 +44,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "macro clock: [$inst getName] moved from [[$clock_pin getNet] getName] to [$branch getName]"
     $clock_pin disconnect
     $clock_pin connect $branch
+  }
+  set leaf [$bist_pin getNet]
+  if {$leaf ne $branch} {
+    $bist_pin disconnect
+    $bist_pin connect $branch
+  }
+
+  # Tree buffers left driving nothing go
+  while {$leaf ne "NULL" && $leaf ne $branch && [llength [$leaf getITerms]] == 1} {
+    set driver [[$leaf getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    puts "macro clock: [$driver getName] removed with net [$leaf getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    set leaf $next
   }
 }
 estimate_parasitics -placement
