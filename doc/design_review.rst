@@ -220,8 +220,7 @@ Specification.
        before its first word is written.
      - serious
      - The read waits until the word is written or queued in every window
-       row, and the next row's first beat is not accepted before it
-       (section 4.3).
+       row, and the row's last beat is not accepted before it (section 4.3).
      - Every run that checks records
    * - 18
      - After a core reset, a word with thresholds of 40, lane enables 1111,

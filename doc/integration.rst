@@ -331,9 +331,10 @@ is brought up in the following order:
    be clear when ``rst_n`` is released, or BIST starts again. ``tap_trst_n``
    clears it.
 #. After ``rst_n`` is released, the configuration is shifted in over the
-   ring and loaded with ``ring_update``, after which ``ring_shift`` and
-   ``ring_capture`` stay low for 8 ``ring_clk`` cycles. A configuration
-   transfer completes only while ``clk`` runs and the core is out of reset.
+   ring and loaded with ``ring_update``. After ``ring_update`` or
+   ``ring_capture``, the other two ring commands stay low for 8 ``ring_clk``
+   cycles. A configuration transfer completes only while ``clk`` runs and the
+   core is out of reset.
 #. ``gold_tready`` rises at the third ``clk`` edge after the release at the
    earliest. The golden stream then starts with row 0 of a swath, and the live
    swath follows.

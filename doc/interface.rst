@@ -269,7 +269,9 @@ bit 0 first, so one pass of 52 shifts reads the status word and loads the next
 configuration word. After ``ring_update``, ``ring_shift`` and ``ring_capture``
 must stay low for 8 ``ring_clk`` cycles, because a deferred update loads the
 shift register as it stands when the handshake becomes idle. After
-``ring_capture``, ``ring_shift`` must stay low for 8 ``ring_clk`` cycles. Both
+``ring_capture``, ``ring_shift`` and ``ring_update`` must stay low for 8
+``ring_clk`` cycles, because the status word loads the shift register within
+that time. Both
 waiting times hold while ``clk`` runs and the core is out of reset. A staged
 configuration is applied at the start of the next swath, as the Hawarden-GDC
 Block Specification, section 7.2, describes, and status bit 37 shows whether it

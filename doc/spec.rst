@@ -261,6 +261,8 @@ Beat w of live row y may be accepted when all of the following hold:
 - For each window row r (rows y-2 to y+2 after the edge rule), the golden words
   of row r up to word min(w+1, last word of the span) have been written or
   queued. Progress is tracked by column, for the lane that owns each word.
+- For the last beat of a row other than the swath's last, word FB of the next
+  row's window rows has also been written or queued.
 - The record output has credit (section 6.4).
 - The core is out of reset and BIST is not running.
 - No lane has all 4 of its queue entries blocked by the read of this beat. The
@@ -270,9 +272,9 @@ Beat w of live row y may be accepted when all of the following hold:
   word after a cold start and lose cycles in the next rows.
 
 After the last beat of a row there is no word w+1 to read. Word FB of the next
-row's window rows is read instead. That read waits until the word is written or
-queued in all of those rows, and beat FB of the next row is not accepted before
-it. Beat FB then needs only one read from each window row, like any other beat.
+row's window rows is read for that beat instead, so the last beat waits until
+that word is written or queued in all of those rows. Beat FB of the next row
+then needs only one read from each window row, like any other beat.
 
 ``live_tready`` is a register. Its next value is computed for beat b+1, where b
 is the next beat to be accepted. A beat accepted in the current cycle is then
@@ -282,8 +284,8 @@ earlier beats of the row.
 The live side waits for these conditions alone. Once they hold for the next
 beat, ``live_tready`` is high within 4 cycles, for every beat but the first of
 a swath. While the golden stream pauses, the live port therefore takes the
-offered beats up to the last one whose window is in place and waits at the
-next one.
+offered beats up to the last one whose conditions hold and waits at the next
+one.
 
 4.4 Span and edge handling
 --------------------------
@@ -420,10 +422,10 @@ has no defect, and ``defect_tlast`` is set on that record only. A beat gives at
 most one record, and records cannot outrun the 64-bit port.
 
 Records pass through an output queue of 16 entries, counting the output
-register. Live beats are accepted only while the queue holds at most 6 records,
-counting a record that arrives in the same cycle. At most 9 beats are between
-acceptance and the queue, and 6 + 9 is within 16, so the queue cannot
-overflow. When ``defect_tready`` is low, records wait in
+register. A live beat is accepted only at the edge after one at which the
+queue held at most 6 records, counting a record that arrived at that edge. Up
+to 10 more records can then arrive, and 6 + 10 fill the 16 entries, so the
+queue cannot overflow. When ``defect_tready`` is low, records wait in
 order and none is lost. The queue then fills, ``live_tready`` falls, and the
 latency grows by the wait.
 
