@@ -328,8 +328,10 @@ is brought up in the following order:
 #. Assert all three resets, with the three clocks running before ``rst_n`` is
    released.
 #. Release ``tap_trst_n``, ``ring_rst_n`` and ``rst_n``. The BIST run bit must
-   be clear when ``rst_n`` is released, or BIST starts again. ``tap_trst_n``
-   clears it.
+   be clear when ``rst_n`` is released, or BIST starts again, and no beat may
+   be offered while it is set (Block Specification, section 10.3).
+   Test-Logic-Reset clears it, whether ``tap_trst_n`` or ``tap_tms`` brings
+   the TAP there.
 #. After ``rst_n`` is released, the configuration is shifted in over the
    ring and loaded with ``ring_update``. After ``ring_update`` or
    ``ring_capture``, the other two ring commands stay low for 8 ``ring_clk``

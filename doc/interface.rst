@@ -142,7 +142,10 @@ stream to keep the sustained rate.
 The configuration of a swath must be staged before the first golden beat of
 that swath is sent. Golden row 0 of a swath starts only after that beat has
 been accepted, so the swath takes the configuration staged by then, however
-long the streams pause between swaths. Swaths can also follow one another on
+long the streams pause between swaths. The next swath's configuration word may
+be staged once the golden port has taken the seventh beat of any stripe of the
+current swath, because by then that swath's golden row 0 has started. Swaths
+can also follow one another on
 both streams without a pause. This holds after a swath staged with a height
 below 8 rows as well, because such a swath is 8 rows long on both streams and
 the golden side then stays within one swath of the live side.
@@ -322,11 +325,14 @@ Bits     Field               Function
 =======  ==================  =======================================================
 
 Within a swath, ``OFFSET_X`` and ``OFFSET_Y`` change to the offset of a band
-when its first beat is compared. While the live stream pauses before that
+when its first beat is compared, at the fourth ``clk`` edge after the edge that
+accepts that beat. While the live stream pauses before that
 beat, they hold the offset of the band before, even once the band close has
 refined the new one. After a swath, they hold the offset at which its last
 band was compared until the next swath's first beat, which returns them to 0.
-That offset was refined from the band before the last. ``BEST_SUM`` holds the
+That offset was refined from the band before the last. ``BEST_SUM`` changes at
+the 17th ``clk`` edge after the edge that accepts the beat at which a band
+closes (Hawarden-GDC Block Specification, section 5.2). After a swath it holds the
 smallest sum of the swath's last close, which is the last band's own when that
 band has exactly 32 rows. In that case the status pairs the last band's sum
 with the offset refined from the band before it, and the offset refined from
@@ -341,8 +347,9 @@ legal, is taken as 8, and never sets CONFIG.
 
 The TAP follows the IEEE 1149.1 state machine on ``tap_tck``. Its instruction
 register is 4 bits long and captures 0001. IDCODE is selected after a TAP
-reset, and any code not listed selects BYPASS. The instructions are given in
-the following table.
+reset, and any code not listed selects BYPASS. Test-Logic-Reset clears the
+run bit, whether ``tap_trst_n`` or ``tap_tms`` brings the TAP there. The
+instructions are given in the following table.
 
 ================  ======  ==============  =============================================
 Instruction       Code    Data register   Function

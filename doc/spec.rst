@@ -114,7 +114,8 @@ are sent.
 The source must send the beats of the enabled stripes in the order in which the
 lanes first need them. Beats are ranked by their row, then by the index of the
 first pixel whose code ends in the beat, and beats of equal rank are sent in
-stripe order. The image-store controller knows the length of each code and can
+stripe order. A beat in which no code ends ranks after every other beat of its
+row. The image-store controller knows the length of each code and can
 therefore keep this order. A looser order lets one lane's full FIFO hold
 ``gold_tready`` low while the other lanes starve, and no FIFO short of a whole
 stripe row (32 kbit a lane) would cure that.
@@ -212,7 +213,10 @@ code of a row ends, also when it crosses into the packet's last beat and the
 lane takes the next row's first beat in the cycle of that code. A swath of any
 span therefore takes one row in 512 cycles in steady state while the golden
 stream keeps the lane FIFOs supplied, and in a swath of one stripe that lane
-alone sets the rate. The start of row g is issued
+alone sets the rate. A full-width swath that follows another without a pause
+takes 522 cycles for its first row, counted from the last beat of the swath
+before, because its first beat waits for the whole bottom window row (section
+4.3). The start of row g is issued
 once every lane can take a start and no lane still owes words of a row older
 than g-1. The golden buffer follows each lane's write row by the word index,
 because word 127 ends a lane's row. The lanes are therefore at most one row
@@ -686,7 +690,10 @@ following table.
        earliest, so a beat offered in the first cycle waits. The next golden
        packet must be row 0 of a swath, and the configuration must be updated
        again over the ring. If the BIST run bit is still set, BIST starts
-       again.
+       again at the fifth ``clk`` edge after the release. ``gold_tready``
+       can then be high from the third edge to the fifth, and a golden beat
+       accepted at the fourth or fifth edge is lost, so no beat may be
+       offered after the release while the run bit is set.
    * - ``ring_rst_n``
      - The shift register, the request and deferred flags and the ring's
        synchronizers are cleared, and the data register keeps its contents.
@@ -698,8 +705,9 @@ following table.
        first rising edge. An update is deferred while the core still holds
        the acknowledge of a transfer that the reset cut.
    * - ``tap_trst_n``
-     - The TAP enters Test-Logic-Reset with IDCODE selected, and the BIST run
-       bit clears. A BIST run in progress stops, its result clears and the
+     - The TAP enters Test-Logic-Reset with IDCODE selected. Test-Logic-Reset
+       clears the BIST run bit, whether ``tap_trst_n`` or ``tap_tms`` brings
+       the TAP there. A BIST run in progress stops, its result clears and the
        macros return to functional use with their contents lost. Without a
        BIST run the core and the ring are not affected.
      - ``tap_tms`` is taken at the first rising edge of ``tap_tck``.
