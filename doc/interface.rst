@@ -142,7 +142,10 @@ stream to keep the sustained rate.
 The configuration of a swath must be staged before the first golden beat of
 that swath is sent. Golden row 0 of a swath starts only after that beat has
 been accepted, so the swath takes the configuration staged by then, however
-long the streams pause between swaths. Swaths can also follow one another on
+long the streams pause between swaths. The next swath's configuration word may
+be staged once the golden port has taken the seventh beat of any stripe of the
+current swath, because by then that swath's golden row 0 has started. Swaths
+can also follow one another on
 both streams without a pause. This holds after a swath staged with a height
 below 8 rows as well, because such a swath is 8 rows long on both streams and
 the golden side then stays within one swath of the live side.
@@ -269,7 +272,9 @@ bit 0 first, so one pass of 52 shifts reads the status word and loads the next
 configuration word. After ``ring_update``, ``ring_shift`` and ``ring_capture``
 must stay low for 8 ``ring_clk`` cycles, because a deferred update loads the
 shift register as it stands when the handshake becomes idle. After
-``ring_capture``, ``ring_shift`` must stay low for 8 ``ring_clk`` cycles. Both
+``ring_capture``, ``ring_shift`` and ``ring_update`` must stay low for 8
+``ring_clk`` cycles, because the status word loads the shift register within
+that time. Both
 waiting times hold while ``clk`` runs and the core is out of reset. A staged
 configuration is applied at the start of the next swath, as the Hawarden-GDC
 Block Specification, section 7.2, describes, and status bit 37 shows whether it
@@ -320,11 +325,14 @@ Bits     Field               Function
 =======  ==================  =======================================================
 
 Within a swath, ``OFFSET_X`` and ``OFFSET_Y`` change to the offset of a band
-when its first beat is compared. While the live stream pauses before that
+when its first beat is compared, at the fourth ``clk`` edge after the edge that
+accepts that beat. While the live stream pauses before that
 beat, they hold the offset of the band before, even once the band close has
 refined the new one. After a swath, they hold the offset at which its last
 band was compared until the next swath's first beat, which returns them to 0.
-That offset was refined from the band before the last. ``BEST_SUM`` holds the
+That offset was refined from the band before the last. ``BEST_SUM`` changes at
+the 17th ``clk`` edge after the edge that accepts the beat at which a band
+closes (Hawarden-GDC Block Specification, section 5.2). After a swath it holds the
 smallest sum of the swath's last close, which is the last band's own when that
 band has exactly 32 rows. In that case the status pairs the last band's sum
 with the offset refined from the band before it, and the offset refined from
@@ -339,8 +347,9 @@ legal, is taken as 8, and never sets CONFIG.
 
 The TAP follows the IEEE 1149.1 state machine on ``tap_tck``. Its instruction
 register is 4 bits long and captures 0001. IDCODE is selected after a TAP
-reset, and any code not listed selects BYPASS. The instructions are given in
-the following table.
+reset, and any code not listed selects BYPASS. Test-Logic-Reset clears the
+run bit, whether ``tap_trst_n`` or ``tap_tms`` brings the TAP there. The
+instructions are given in the following table.
 
 ================  ======  ==============  =============================================
 Instruction       Code    Data register   Function

@@ -114,7 +114,8 @@ are sent.
 The source must send the beats of the enabled stripes in the order in which the
 lanes first need them. Beats are ranked by their row, then by the index of the
 first pixel whose code ends in the beat, and beats of equal rank are sent in
-stripe order. The image-store controller knows the length of each code and can
+stripe order. A beat in which no code ends ranks after every other beat of its
+row. The image-store controller knows the length of each code and can
 therefore keep this order. A looser order lets one lane's full FIFO hold
 ``gold_tready`` low while the other lanes starve, and no FIFO short of a whole
 stripe row (32 kbit a lane) would cure that.
@@ -212,7 +213,10 @@ code of a row ends, also when it crosses into the packet's last beat and the
 lane takes the next row's first beat in the cycle of that code. A swath of any
 span therefore takes one row in 512 cycles in steady state while the golden
 stream keeps the lane FIFOs supplied, and in a swath of one stripe that lane
-alone sets the rate. The start of row g is issued
+alone sets the rate. A full-width swath that follows another without a pause
+takes 522 cycles for its first row, counted from the last beat of the swath
+before, because its first beat waits for the whole bottom window row (section
+4.3). The start of row g is issued
 once every lane can take a start and no lane still owes words of a row older
 than g-1. The golden buffer follows each lane's write row by the word index,
 because word 127 ends a lane's row. The lanes are therefore at most one row
@@ -261,6 +265,8 @@ Beat w of live row y may be accepted when all of the following hold:
 - For each window row r (rows y-2 to y+2 after the edge rule), the golden words
   of row r up to word min(w+1, last word of the span) have been written or
   queued. Progress is tracked by column, for the lane that owns each word.
+- For the last beat of a row other than the swath's last, word FB of the next
+  row's window rows has also been written or queued.
 - The record output has credit (section 6.4).
 - The core is out of reset and BIST is not running.
 - No lane has all 4 of its queue entries blocked by the read of this beat. The
@@ -270,9 +276,9 @@ Beat w of live row y may be accepted when all of the following hold:
   word after a cold start and lose cycles in the next rows.
 
 After the last beat of a row there is no word w+1 to read. Word FB of the next
-row's window rows is read instead. That read waits until the word is written or
-queued in all of those rows, and beat FB of the next row is not accepted before
-it. Beat FB then needs only one read from each window row, like any other beat.
+row's window rows is read for that beat instead, so the last beat waits until
+that word is written or queued in all of those rows. Beat FB of the next row
+then needs only one read from each window row, like any other beat.
 
 ``live_tready`` is a register. Its next value is computed for beat b+1, where b
 is the next beat to be accepted. A beat accepted in the current cycle is then
@@ -282,8 +288,8 @@ earlier beats of the row.
 The live side waits for these conditions alone. Once they hold for the next
 beat, ``live_tready`` is high within 4 cycles, for every beat but the first of
 a swath. While the golden stream pauses, the live port therefore takes the
-offered beats up to the last one whose window is in place and waits at the
-next one.
+offered beats up to the last one whose conditions hold and waits at the next
+one.
 
 4.4 Span and edge handling
 --------------------------
@@ -420,10 +426,10 @@ has no defect, and ``defect_tlast`` is set on that record only. A beat gives at
 most one record, and records cannot outrun the 64-bit port.
 
 Records pass through an output queue of 16 entries, counting the output
-register. Live beats are accepted only while the queue holds at most 6 records,
-counting a record that arrives in the same cycle. At most 9 beats are between
-acceptance and the queue, and 6 + 9 is within 16, so the queue cannot
-overflow. When ``defect_tready`` is low, records wait in
+register. A live beat is accepted only at the edge after one at which the
+queue held at most 6 records, counting a record that arrived at that edge. Up
+to 10 more records can then arrive, and 6 + 10 fill the 16 entries, so the
+queue cannot overflow. When ``defect_tready`` is low, records wait in
 order and none is lost. The queue then fills, ``live_tready`` falls, and the
 latency grows by the wait.
 
@@ -684,7 +690,10 @@ following table.
        earliest, so a beat offered in the first cycle waits. The next golden
        packet must be row 0 of a swath, and the configuration must be updated
        again over the ring. If the BIST run bit is still set, BIST starts
-       again.
+       again at the fifth ``clk`` edge after the release. ``gold_tready``
+       can then be high from the third edge to the fifth, and a golden beat
+       accepted at the fourth or fifth edge is lost, so no beat may be
+       offered after the release while the run bit is set.
    * - ``ring_rst_n``
      - The shift register, the request and deferred flags and the ring's
        synchronizers are cleared, and the data register keeps its contents.
@@ -696,8 +705,9 @@ following table.
        first rising edge. An update is deferred while the core still holds
        the acknowledge of a transfer that the reset cut.
    * - ``tap_trst_n``
-     - The TAP enters Test-Logic-Reset with IDCODE selected, and the BIST run
-       bit clears. A BIST run in progress stops, its result clears and the
+     - The TAP enters Test-Logic-Reset with IDCODE selected. Test-Logic-Reset
+       clears the BIST run bit, whether ``tap_trst_n`` or ``tap_tms`` brings
+       the TAP there. A BIST run in progress stops, its result clears and the
        macros return to functional use with their contents lost. Without a
        BIST run the core and the ring are not affected.
      - ``tap_tms`` is taken at the first rising edge of ``tap_tck``.
