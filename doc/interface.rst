@@ -145,10 +145,10 @@ been accepted, so the swath takes the configuration staged by then, however
 long the streams pause between swaths. The next swath's configuration word may
 be staged once the golden port has taken the seventh beat of any stripe of the
 current swath, because by then that swath's golden row 0 has started. Swaths
-can also follow one another on
-both streams without a pause. This holds after a swath staged with a height
-below 8 rows as well, because such a swath is 8 rows long on both streams and
-the golden side then stays within one swath of the live side.
+can also follow one another on both streams without a pause. This holds after a
+swath staged with a height below 8 rows as well, because such a swath is 8 rows
+long on both streams and the golden side then stays within one swath of the
+live side.
 
 2.2 Live swath
 --------------
@@ -274,11 +274,10 @@ must stay low for 8 ``ring_clk`` cycles, because a deferred update loads the
 shift register as it stands when the handshake becomes idle. After
 ``ring_capture``, ``ring_shift`` and ``ring_update`` must stay low for 8
 ``ring_clk`` cycles, because the status word loads the shift register within
-that time. Both
-waiting times hold while ``clk`` runs and the core is out of reset. A staged
-configuration is applied at the start of the next swath, as the Hawarden-GDC
-Block Specification, section 7.2, describes, and status bit 37 shows whether it
-is still waiting.
+that time. Both waiting times hold while ``clk`` runs and the core is out of
+reset. A staged configuration is applied at the start of the next swath, as the
+Hawarden-GDC Block Specification, section 7.2, describes, and status bit 37
+shows whether it is still waiting.
 
 3.2 Configuration word
 ----------------------
@@ -326,17 +325,17 @@ Bits     Field               Function
 
 Within a swath, ``OFFSET_X`` and ``OFFSET_Y`` change to the offset of a band
 when its first beat is compared, at the fourth ``clk`` edge after the edge that
-accepts that beat. While the live stream pauses before that
-beat, they hold the offset of the band before, even once the band close has
-refined the new one. After a swath, they hold the offset at which its last
-band was compared until the next swath's first beat, which returns them to 0.
-That offset was refined from the band before the last. ``BEST_SUM`` changes at
-the 17th ``clk`` edge after the edge that accepts the beat at which a band
-closes (Hawarden-GDC Block Specification, section 5.2). After a swath it holds the
-smallest sum of the swath's last close, which is the last band's own when that
-band has exactly 32 rows. In that case the status pairs the last band's sum
-with the offset refined from the band before it, and the offset refined from
-the last band is not reported.
+accepts that beat. While the live stream pauses before that beat, they hold the
+offset of the band before, even once the band close has refined the new one.
+After a swath, they hold the offset at which its last band was compared until
+the next swath's first beat, which returns them to 0. That offset was refined
+from the band before the last. ``BEST_SUM`` changes at the 17th ``clk`` edge
+after the edge that accepts the beat at which a band closes (Hawarden-GDC Block
+Specification, section 5.2). After a swath it holds the smallest sum of the
+swath's last close, which is the last band's own when that band has exactly 32
+rows. In that case the status pairs the last band's sum with the offset refined
+from the band before it, and the offset refined from the last band is not
+reported.
 
 CONFIG is set by an invalid lane enable mask alone. A height below 8 rows is
 legal, is taken as 8, and never sets CONFIG.

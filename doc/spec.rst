@@ -216,11 +216,10 @@ stream keeps the lane FIFOs supplied, and in a swath of one stripe that lane
 alone sets the rate. A full-width swath that follows another without a pause
 takes 522 cycles for its first row, counted from the last beat of the swath
 before, because its first beat waits for the whole bottom window row (section
-4.3). The start of row g is issued
-once every lane can take a start and no lane still owes words of a row older
-than g-1. The golden buffer follows each lane's write row by the word index,
-because word 127 ends a lane's row. The lanes are therefore at most one row
-apart.
+4.3). The start of row g is issued once every lane can take a start and no lane
+still owes words of a row older than g-1. The golden buffer follows each lane's
+write row by the word index, because word 127 ends a lane's row. The lanes are
+therefore at most one row apart.
 
 4.2 Lane latency and pending writes
 -----------------------------------
