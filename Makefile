@@ -25,9 +25,10 @@ NETLISTS   := $(FLOW_BUILD)/netlist
 KEYS       := $(FLOW_BUILD)/keys
 CHECKS     := $(FLOW_BUILD)/checks
 
-# The layout that the views, the own checks and the sign-off read: the full
-# flow (base) with the last timing repair on its routed database (eco)
-VARIANT       ?= eco
+# The layout that the views, the own checks and the sign-off read: release
+# 3.0's routed layout with the change of the reset handshake and the macro
+# BIST clocks (fix)
+VARIANT       ?= fix
 FINAL_RESULTS := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/$(VARIANT)
 FINAL_DEF     := $(DEFS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.def
 FINAL_NETLIST := $(NETLISTS)/$(if $(filter-out base,$(VARIANT)),$(VARIANT)/)6_final.v
@@ -56,10 +57,10 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)"
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final eco pin-plan \
-        gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad check-def-paths-bad ci-flow early ci \
+        gds release-2.0 timing-place timing-cts timing-grt timing-final check-floorplan-placed check-floorplan-final check-floorplan-bad check-macro-clocks check-macro-clocks-bad check-def-paths-bad ci-flow early ci \
         signoff handoff pin-table tie-distance timing-classes clock-idle picture clean-flow FORCE
 
-all: eco
+all: fix
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -200,6 +201,76 @@ $(NETLISTS)/eco/%.v: $(ECO_RESULTS)/%.odb
 	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(dir $@)$*.log)
 
 # ----------------------------------------------------------------------------
+# Release 3.0's layout, rebuilt from its commit
+# ----------------------------------------------------------------------------
+
+# The change is made on release 3.0's routed database, built again from its
+# commit with its own files and checked against its DEF
+BASE_NAME       := release-3.0
+BASE_COMMIT     := 5e65d026d3ece3eed8c35ca0aa90d63b1f563a1b
+BASE_DEF_SHA256 := 8e90bd7efeddfc0e8c90c7ce384d7fc195c5346d41feb59fcfb3ac777e3cdd92
+BASE_HOME       := build/$(BASE_NAME)
+BASE_DEF        := $(BASE_HOME)/build/flow/def/eco/6_final.def
+BASE_RESULTS    := $(BASE_HOME)/build/flow/results/$(PLATFORM)/$(DESIGN)
+BASE_LOG        := $(CURDIR)/$(BASE_HOME)/build.log
+
+.PHONY: release-3.0 fix
+
+release-3.0: $(BASE_HOME)/checked
+
+$(BASE_HOME)/checked:
+	rm -rf $(BASE_HOME)
+	mkdir -p $(BASE_HOME)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_HOME)
+	@echo "$(BASE_NAME): layout of commit $(BASE_COMMIT) in $(BASE_HOME), log $(BASE_LOG)"
+	@cd $(BASE_HOME) && env -i $(RELEASE_ENV) $(MAKE) eco build/flow/def/3_5_place_dp.def THREADS=$(RELEASE_THREADS) > $(BASE_LOG) 2>&1 \
+	  || { tail -30 $(BASE_LOG); echo "$(BASE_NAME): the build failed, log $(BASE_LOG)"; exit 1; }
+	@echo "$(BASE_DEF_SHA256)  $(BASE_DEF)" | sha256sum --check \
+	  || { tail -30 $(BASE_LOG); echo "$(BASE_NAME): the DEF differs from the release's, log $(BASE_LOG)"; exit 1; }
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Change on release 3.0's routed database
+# ----------------------------------------------------------------------------
+
+# The reset handshake of the RTL and the macro BIST clocks of the flow are
+# changed on release 3.0's routed layout: two new flops and spare gates,
+# every other cell in place, the touched nets routed again. The flow's last
+# step then writes the DEF, netlist, SPEF and GDS of the variant
+FIX_RESULTS := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/fix
+FIX_CHECKS  := $(CHECKS)/fix
+
+$(eval $(call key,fix,$(BASE_HOME)/checked flow/eco_fix.tcl flow/route_layers.tcl $(SDC_FILES),$(BASE_HOME)/checked,$(TOOL_VERSIONS) $(THREADS) $(GDC_CLK_PERIOD)))
+
+fix: $(DEFS)/fix/6_final.def $(NETLISTS)/fix/6_final.v $(FIX_RESULTS)/6_final.gds
+
+$(FIX_RESULTS)/6_1_fill.odb: $(KEYS)/fix.key
+	@mkdir -p $(FIX_RESULTS) $(FIX_CHECKS)
+	cp $(BASE_RESULTS)/base/5_route.sdc $(BASE_RESULTS)/base/6_1_fill.sdc $(FIX_RESULTS)
+	$(LAYOUT_ENV) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  START=$(CURDIR)/$(BASE_RESULTS)/eco/6_final.odb SDC=$(FLOW_SDC) \
+	  REPORT=$(CURDIR)/$(FIX_CHECKS)/eco.rpt REPORTS=$(CURDIR)/$(FIX_CHECKS) OUT=$(CURDIR)/$@.new \
+	  $(call layout,flow/eco_fix.tcl,$(FIX_CHECKS)/eco.log) || { tail -20 $(FIX_CHECKS)/eco.log; exit 1; }
+	mv $@.new $@
+	@grep -E "^(cells|nets|after)" $(FIX_CHECKS)/eco.rpt
+
+$(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=fix do-6_final.sdc do-6_report
+
+$(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=fix do-gds
+
+$(DEFS)/fix/%.def: $(FIX_RESULTS)/%.odb flow/def_paths.py
+	@mkdir -p $(dir $@)
+	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@.raw $(call layout,flow/write_def.tcl,$(dir $@)$*.log)
+	python3 flow/def_paths.py $@.raw $@
+	rm $@.raw
+
+$(NETLISTS)/fix/%.v: $(FIX_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(dir $@)$*.log)
+
+# ----------------------------------------------------------------------------
 # Release 2.0, rebuilt from its commit
 # ----------------------------------------------------------------------------
 
@@ -232,61 +303,18 @@ pin-plan: $(RELEASE_HOME)/checked flow/pin_plan.py
 	python3 flow/pin_plan.py $(RELEASE_DEF) flow/pins_2_0.tcl --source "release 2.0"
 
 # ----------------------------------------------------------------------------
-# Trial ECO on spare cells
+# Picture of the change
 # ----------------------------------------------------------------------------
 
-# A change that keeps the function, on the released routed layout: a spare
-# buffer is cut into a named net. It is not released. Every cell keeps its
-# place, only the touched nets are rerouted, and the flow's last step then
-# writes the DEF, netlist, SPEF and GDS of the variant
-TRIAL_RESULTS := $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/trial
-TRIAL_CHANGE  := eco/spare_buffer.tcl
-TRIAL_CHECKS  := $(CHECKS)/trial
-
-.PHONY: trial-eco trial-signoff trial-picture
-
-$(eval $(call key,trial,$(ECO_RESULTS)/6_final.odb flow/eco.tcl flow/route_layers.tcl $(TRIAL_CHANGE) $(SDC_FILES),$(ECO_RESULTS)/6_final.odb,$(TOOL_VERSIONS) $(THREADS) $(ECO_ROUTE_ARGS)))
-
-trial-eco: $(DEFS)/trial/6_final.def $(NETLISTS)/trial/6_final.v $(TRIAL_RESULTS)/6_final.gds
-
-$(TRIAL_RESULTS)/6_1_fill.odb: $(KEYS)/trial.key
-	@mkdir -p $(TRIAL_RESULTS) $(TRIAL_CHECKS)
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)
-	$(LAYOUT_ENV) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  START=$(CURDIR)/$(ECO_RESULTS)/6_final.odb SDC=$(FLOW_SDC) CHANGE=$(TRIAL_CHANGE) \
-	  REPORT=$(CURDIR)/$(TRIAL_CHECKS)/eco.rpt REPORTS=$(CURDIR)/$(TRIAL_CHECKS) OUT=$(CURDIR)/$@.new \
-	  ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
-	  $(call layout,flow/eco.tcl,$(TRIAL_CHECKS)/eco.log) || { tail -20 $(TRIAL_CHECKS)/eco.log; exit 1; }
-	mv $@.new $@
-	@cat $(TRIAL_CHECKS)/eco.rpt
-
-$(TRIAL_RESULTS)/6_final.odb: $(TRIAL_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=trial do-6_final.sdc do-6_report
-
-$(TRIAL_RESULTS)/6_final.gds: $(TRIAL_RESULTS)/6_final.odb
-	$(ORFS) FLOW_VARIANT=trial do-gds
-
-$(DEFS)/trial/%.def: $(TRIAL_RESULTS)/%.odb flow/def_paths.py
-	@mkdir -p $(dir $@)
-	$(LAYOUT_ENV) ODB=$(CURDIR)/$< DEF=$(CURDIR)/$@.raw $(call layout,flow/write_def.tcl,$(dir $@)$*.log)
-	python3 flow/def_paths.py $@.raw $@
-	rm $@.raw
-
-$(NETLISTS)/trial/%.v: $(TRIAL_RESULTS)/%.odb
-	@mkdir -p $(dir $@)
-	ODB=$(CURDIR)/$< NETLIST=$(CURDIR)/$@ $(call layout,flow/write_netlist.tcl,$(dir $@)$*.log)
-
-# Metal-only figures and the proof of the trial's netlist against synthesis
-trial-signoff: trial-eco $(DEFS)/eco/6_final.def
-	signoff run signoff/$(DESIGN)_trial.toml --only frozen,equiv -j $(THREADS) --out $(TRIAL_CHECKS)/signoff
-
-# The nets that the trial touched, alone, in the part of the die that they
+# The nets that the change touched, alone, in the part of the die that they
 # span
-trial-picture: doc/figures/trial_eco.png
+.PHONY: fix-picture
 
-doc/figures/trial_eco.png: $(DEFS)/trial/6_final.def flow/eco_nets.py flow/picture.tcl
-	python3 flow/eco_nets.py $< $(TRIAL_CHECKS)/eco_nets.def $(TRIAL_CHECKS)/touched_nets.txt --area $(TRIAL_CHECKS)/eco_area.txt
-	$(call picture,$(TRIAL_CHECKS)/eco_nets.def,$@,Metal2 Metal3 Metal4,$$(cat $(TRIAL_CHECKS)/eco_area.txt))
+fix-picture: doc/figures/fix_eco.png
+
+doc/figures/fix_eco.png: $(DEFS)/fix/6_final.def flow/eco_nets.py flow/picture.tcl
+	python3 flow/eco_nets.py $< $(FIX_CHECKS)/eco_nets.def $(FIX_CHECKS)/touched_nets.txt --area $(FIX_CHECKS)/eco_area.txt
+	$(call picture,$(FIX_CHECKS)/eco_nets.def,$@,Metal2 Metal3 Metal4,$$(cat $(FIX_CHECKS)/eco_area.txt))
 
 # ----------------------------------------------------------------------------
 # Stage timing
@@ -381,6 +409,22 @@ check-floorplan-bad: $(DEFS)/3_5_place_dp.def
 	@grep "over the target" $(CHECKS)/utilization_over.txt
 	@echo "check-floorplan-bad: the spoilt floorplan and the wrong target failed, as they must"
 
+# Both clock pins of every macro on one net: the macro reads from A_BIST_CLK
+# in BIST, while its Liberty times every read from A_CLK. Release 3.0's
+# layout, which left A_BIST_CLK on a leaf below A_CLK, must fail
+check-macro-clocks: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_macro_clocks.py $< > $(CHECKS)/macro_clocks.txt; status=$$?; \
+	cat $(CHECKS)/macro_clocks.txt; exit $$status
+
+check-macro-clocks-bad: $(BASE_HOME)/checked
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_macro_clocks.py $(BASE_DEF) > $(CHECKS)/macro_clocks_bad.txt; then \
+	  echo "check-macro-clocks-bad: release 3.0's layout passed"; exit 1; \
+	fi
+	@tail -1 $(CHECKS)/macro_clocks_bad.txt
+	@echo "check-macro-clocks-bad: release 3.0's layout failed, as it must"
+
 # A net whose second path starts where only its third path reaches must be
 # written again with that path turned, and an unknown path statement must
 # stop the rewrite
@@ -426,12 +470,12 @@ ci:
 # runs/signoff.csv, which the release runs' record check then compares with.
 # The two runs share the cores, and the second starts two minutes later so
 # that they never write that file at once
-OWN_CHECKS      ?= check-floorplan-final check-abstract check-scan check-reset check-bist check-gates \
-                   check-power check-drop check-antenna
+OWN_CHECKS      ?= check-floorplan-final check-macro-clocks check-abstract check-scan check-reset check-bist \
+                   check-gates check-power check-drop check-antenna
 SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS    := build/signoff
 
-signoff: synth eco release-2.0 handoff $(OWN_CHECKS)
+signoff: synth fix release-2.0 handoff $(OWN_CHECKS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@env -u GDC_CLK_PERIOD signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record \
 	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & first=$$!; \
@@ -499,7 +543,7 @@ doc/pin_table.rst: $(PIN_TABLE_DEF) flow/pin_table.py
 
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
-picture: doc/figures/placement.png doc/figures/layout.png doc/figures/density.png
+picture: doc/figures/placement.png doc/figures/layout.png doc/figures/density.png doc/figures/fix_eco.png
 
 # $(call picture,DEF,IMAGE,LAYERS[,AREA])
 define picture
@@ -509,13 +553,14 @@ define picture
 	magick $(2) -colors 16 $(2)
 endef
 
-doc/figures/placement.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
-	$(call picture,$<,$@,)
+# The placement is release 3.0's, which the change keeps
+doc/figures/placement.png: $(BASE_HOME)/checked flow/picture.tcl
+	$(call picture,$(BASE_HOME)/build/flow/def/3_5_place_dp.def,$@,)
 
 # Standard-cell density of the placed design in bins of 20 um
-doc/figures/density.png: $(DEFS)/3_5_place_dp.def flow/density_map.py flow/check_floorplan.py
+doc/figures/density.png: $(BASE_HOME)/checked flow/density_map.py flow/check_floorplan.py
 	@mkdir -p $(dir $@) $(CHECKS)
-	python3 flow/density_map.py $< $(CHECKS)/density.pgm --lef $(PICTURE_LEFS) | tee $(CHECKS)/density.txt
+	python3 flow/density_map.py $(BASE_HOME)/build/flow/def/3_5_place_dp.def $(CHECKS)/density.pgm --lef $(PICTURE_LEFS) | tee $(CHECKS)/density.txt
 	magick $(CHECKS)/density.pgm -scale 600% -resize 640x -colors 16 $@
 
 # Metal5 is left out, because its grid straps would cover the signal wires

@@ -15,6 +15,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
+# The ring reset reaches the core only through the two-stage synchronizer
+# of the status handshake, whose release may come late by up to a ring
+# period, because the request that follows it is a level held until the core
+# acknowledges it. The ring's own input budget is counted in the bound
+set_max_delay $ring_period -from [get_ports ring_rst_n] -to [get_clocks clk]
+
 # BIST start from the test access port and done and fail status back to it,
 # each through a two-stage synchronizer or read only once done has settled
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]

@@ -9,12 +9,13 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
-# Both speed grades judge the same built files, the routed layout after its
-# last timing repair: one layout serves both
+# Both speed grades judge the same built files, release 3.0's routed layout
+# with the change of the reset handshake and the macro BIST clocks: one
+# layout serves both
 [files]
 synth = "build/flow/synth/gdc.v"
-def   = "build/flow/def/eco/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/gdc/eco/6_final.gds"
+def   = "build/flow/def/fix/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/gdc/fix/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,10 +56,10 @@ macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.7062
 # Release 2.0 as the start
 # ----------------------------------------------------------------------------
 
-# Release 3.0 is a new layout of release 2.0's RTL for two speed grades. The
-# outline and the pins with their order, the chip's abstract, must stay as
-# release 2.0, rebuilt from its commit and checked against its checksum
+# The layout keeps release 2.0's outline and its pins with their order, the
+# chip's abstract, as release 2.0, rebuilt from its commit and checked
+# against its checksum, has them
 [frozen]
 start  = "build/release-2.0/build/flow/def/6_final.def"
 keep   = ["outline", "pins", "pin_order"]
-reason = "release 3.0 keeps release 2.0's outline and abstract for the chip's floorplan"
+reason = "the layout keeps release 2.0's outline and abstract for the chip's floorplan"

@@ -47,6 +47,12 @@ from   = ["rst_n"]
 reason = "the core reset is asserted at once and released through the two stages of gdc_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.meta_q", "u_ring_reset_sync.sync_q"]
+reason = "the ring reset is asserted at once on the core's side of the status handshake and released there through the two stages of a second gdc_reset_sync on clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.cfg_req_q", "u_config.cfg_ack_q", "u_ring.sts_req_q", "u_config.sts_ack_q", "u_tap.run_q"]
 reason = "levels of the configuration and status handshakes and of the BIST run flag, each into a gdc_sync of two stages"
@@ -64,12 +70,12 @@ reason = "the core loads the ring's data register into its staging registers onl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.status_q"]
-reason = "the ring loads the status word only on the synchronized status acknowledge, and the core holds the word until the request falls"
+reason = "the ring loads the status word only on the synchronized status acknowledge, and the core captures the word only to raise that acknowledge and holds it until the request falls, across a core reset too, because its side of the handshake is reset with the ring"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["lane[*].u_collar.fail_q", "slot[*].u_collar_a.fail_q", "slot[*].u_collar_b.fail_q"]
-reason = "the fail bits are final once BIST is done, and the TAP masks them with the synchronized done flag"
+reason = "the fail bits are final once BIST is done, and the TAP masks them with the synchronized done flag, which the core reset clears together with the fail bits"
 
 # ----------------------------------------------------------------------------
 # Probe build of the testbench
