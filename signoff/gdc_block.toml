@@ -85,16 +85,20 @@ reason = "the fail bits are final once BIST is done, and the TAP masks them with
 # not hold, in the runs where their rules apply: idle, the half-width swath,
 # the ring reset run with stripes 0 and 1 held back, which leaves stripes 0
 # and 1 out of its second swath and fills the write queues of half A under
-# the live reads, and back-pressure on the records
+# the live reads, back-pressure on the records, and the core reset run with
+# its resets inside status captures. The status probes use the RTL's names,
+# so the netlist runs of the probe build leave them out
 [[extra_bench]]
 top       = "gdc_tb"
-files     = ["tb/gdc_tb.sv", "tb/gdc_gate_probes.sv", "tb/gdc_enable_probes.sv"]
+files     = ["tb/gdc_tb.sv", "tb/gdc_gate_probes.sv", "tb/gdc_enable_probes.sv", "tb/gdc_status_probes.sv"]
 defines   = ["GDC_PROBES"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=idle", "+test=half", "+test=reset_ring +stripe0_lag=60 +stripe1_lag=120", "+test=stalls +seed=7"]
+plusargs  = ["+test=idle", "+test=half", "+test=reset_ring +stripe0_lag=60 +stripe1_lag=120", "+test=stalls +seed=7",
+             "+test=reset_core"]
 
 # BIST on the RTL: a clean run, then a stuck read data bit in each of the 16
-# macros in turn, each of which only that macro's fail bit may report
+# macros in turn, each of which only that macro's fail bit may report. The
+# first failing run also meets two core resets with the run bit set
 [[extra_bench]]
 top       = "gdc_bist_tb"
 files     = ["tb/gdc_bist_tb.sv"]

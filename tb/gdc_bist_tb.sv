@@ -13,6 +13,13 @@ module gdc_bist_tb;
   localparam int  FAULT_BIT   = 5;
   localparam int  POLL_LIMIT  = 2000;
 
+  // Leads of a core reset ahead of an MBIST_STATUS capture, which then falls
+  // on the first or the second tap_tck edge after it, where a done flag
+  // synchronized into tap_tck alone would still be high
+  localparam int  RESET_LEADS = 2;
+  localparam real RESET_LEAD [RESET_LEADS] = '{25.0, 75.0};
+  localparam real RESET_NS    = 100.0;
+
   localparam logic [31:0] IDCODE_VALUE = 32'h16DC_0001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0001;
   localparam logic [3:0]  MBIST_CTRL   = 4'b1000;
@@ -213,6 +220,49 @@ module gdc_bist_tb;
   endtask
 
   // ==========================================================================
+  // Core reset against a finished run
+  // ==========================================================================
+
+  bit reset_reads_done = 1'b0;
+
+  // tap_data captures at its third rising edge of tap_tck, 2.5 periods after
+  // it starts. The reset falls lead ns before that edge while the run bit is
+  // still set, so the result clears just before the capture. A scan that
+  // reads done must carry the run's own fail bits, and the run that the reset
+  // starts again must end with the same result.
+  task automatic reset_read(input real lead, input logic [17:0] result);
+    logic [31:0] status;
+    int          polls;
+
+    fork
+      begin
+        #(2.5 * TCK_PERIOD - lead);
+        rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+    join_none
+    tap_data(18, '0, status);
+    $display("core reset %0.1f ns before the MBIST_STATUS capture: status %05h", lead, status[17:0]);
+    if (status[0] === 1'b1 && status[17:1] !== result[17:1]) begin
+      report($sformatf("MBIST_STATUS captured %0.1f ns after the core reset fell reads done with any_fail %b and fail bits %h, but the run gave %b and %h",
+                       lead, status[1], status[17:2], result[1], result[17:2]));
+    end
+
+    // Run again from the core reset
+    wait (rst_n === 1'b1);
+    polls = 0;
+    do begin
+      tap_data(18, '0, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < POLL_LIMIT);
+    if (status[17:0] !== result) begin
+      report($sformatf("BIST started again by the core reset ended with status %05h after %0d polls, the run before it with %05h",
+                       status[17:0], polls, result));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -249,6 +299,15 @@ module gdc_bist_tb;
       end
       if (status[1] !== (expected_fail != 0)) begin
         report($sformatf("any_fail is %b with fail bits %h", status[1], status[17:2]));
+      end
+    end
+
+    // Core resets, once a run has reported a fail, since a clean result reads
+    // the same as a cleared one
+    if (status[0] === 1'b1 && status[1] === 1'b1 && !reset_reads_done) begin
+      reset_reads_done = 1'b1;
+      for (int p = 0; p < RESET_LEADS; p++) begin
+        reset_read(RESET_LEAD[p], status[17:0]);
       end
     end
 

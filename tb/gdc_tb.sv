@@ -49,6 +49,11 @@ module gdc_tb;
   localparam real RING_HALF_NS  = 20.0;
   localparam real TAP_HALF_NS   = 25.0;
 
+  // Core resets in a status capture, from the ring_clk edge that samples ring_capture
+  localparam int  STATUS_RESETS   = 4;
+  localparam real STATUS_RESET_NS = 16.0;
+  localparam real STATUS_RESET_AT [STATUS_RESETS] = '{44.0, 50.0, 56.0, 62.0};
+
   localparam logic [31:0] IDCODE          = 32'h16DC_0001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
@@ -57,6 +62,8 @@ module gdc_tb;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
 
   localparam logic [51:0] RING_PATTERN    = 52'hA_5C3F_0912_D6E7;
+  localparam logic [51:0] STAGED_WORD     = 52'h20_0000_0000;
+  localparam logic [51:0] STAGED_CONFIG   = 52'h30_0000_0000;
 
   // ==========================================================================
   // Ports
@@ -958,7 +965,7 @@ module gdc_tb;
     ring_update = 1'b0;
   endtask
 
-  // Shift and capture stay low for 8 cycles after an update or a capture
+  // Every ring command stays low for 8 cycles after an update or a capture
   task automatic ring_settle();
     repeat (8) @(negedge ring_clk);
   endtask
@@ -1514,9 +1521,75 @@ module gdc_tb;
         report_error($sformatf("status %h after the core reset, expected only STAGED", status));
       end
     end
+    reset_core_in_capture();
     gold_run = 1'b1;
     last_progress = cycle;
     phase = "traffic";
+  endtask
+
+  // The ring's acknowledge synchronizer has taken the acknowledge of a status capture when the
+  // core reset falls, and the reset ends before the ring loads the word. The ring must read the
+  // word held before the reset or the reset word, never a mixture. A lane mask of 0000 is
+  // staged before each capture, so STAGED and CONFIG are set until the reset clears them.
+  task automatic reset_core_in_capture();
+    logic [51:0] word;
+    logic [51:0] held;
+    logic [51:0] status;
+    realtime     capture_edge;
+    string       outcome;
+
+    word = swath_config[0];
+    word[35:32] = 4'b0000;
+    for (int p = 0; p < STATUS_RESETS; p++) begin
+      phase = "core reset in a status capture";
+
+      // Word held before the reset
+      ring_write(word);
+      ring_read(held);
+      if (held !== STAGED_CONFIG) begin
+        report_error($sformatf("status %h with lane mask 0000 staged, expected %h", held, STAGED_CONFIG));
+      end
+
+      // Capture, with the reset placed from its sampling edge
+      ring_acquire();
+      ring_capture = 1'b1;
+      @(posedge ring_clk);
+      capture_edge = $realtime;
+      fork
+        begin
+          #(STATUS_RESET_AT[p]);
+          rst_n = 1'b0;
+          #(STATUS_RESET_NS);
+          rst_n = 1'b1;
+        end
+      join_none
+      @(negedge ring_clk);
+      ring_capture = 1'b0;
+      ring_settle();
+      ring_shift_out(status);
+      ring_release();
+      outcome = "a mixture";
+      if (status === held) begin
+        outcome = "the held word";
+      end else if (status === 52'd0) begin
+        outcome = "the reset word";
+      end
+      $display("core reset %0.1f to %0.1f ns after the status capture edge at %0t: status %h, %s",
+               STATUS_RESET_AT[p], STATUS_RESET_AT[p] + STATUS_RESET_NS, capture_edge, status, outcome);
+      if (status !== held && status !== 52'd0) begin
+        report_error($sformatf("status %h after a core reset in its capture, neither the held word %h nor the reset word",
+                               status, held));
+      end
+      last_progress = cycle;
+    end
+
+    // The last reset cleared STAGED and CONFIG
+    ring_write(swath_config[0]);
+    ring_read(status);
+    if (status !== STAGED_WORD) begin
+      report_error($sformatf("status %h after the core resets in a capture and a new update, expected %h", status, STAGED_WORD));
+    end
+    last_progress = cycle;
   endtask
 
   task automatic reset_ring_mid_traffic();
