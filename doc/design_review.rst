@@ -16,7 +16,10 @@ against both specifications (ring, TAP and BIST, the three streams, mode
 changes and limits) found rows 20 to 25. The survivors of release 3.0's
 mutation check and the runs timed to the design led to rows 28 to 40.
 They state rules in the specifications and list what stays unanswered, and
-they found no fault in the design.
+they found no fault in the design. Rows 41 to 43 are faults of release 3.1
+from a report on that release: two where a core reset meets a handshake
+into another clock domain, and one in the clocking of the macros in the
+layout.
 Each row of the following table gives a failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Sections cited are those of the Hawarden-GDC Block
 Specification.
@@ -498,9 +501,9 @@ Specification.
        Its logic for -4, -3 and 3 serves no reachable case, so a fault
        there (mutant 29) cannot be seen.
      - minor (area)
-     - None in this release, whose RTL stays release 3.0's. The next RTL
-       change can narrow the select to plus or minus ``RADIUS`` and state
-       the offset range in section 2.
+     - None. Release 3.2 changes the RTL only for rows 41 and 42, and a
+       later RTL change can narrow the select to plus or minus ``RADIUS``
+       and state the offset range in section 2.
      - A property check of the registration and compare units from reset
        (``make offset-range``) proves the x offset never below -12 quarter
        pixels, which leaves the mutated tap unreachable; a copy reset to -13
@@ -519,6 +522,53 @@ Specification.
      - No run. The equivalence checker told mutant 110 apart only inside
        the reset at the golden unit's ports and gave no answer for the
        block in 851 s. Both stay listed as survivors.
+   * - 41
+     - A word with lane mask 0000 is staged, so the status word is
+       0x30_0000_0000, and a ring capture is acknowledged. ``rst_n`` is then
+       low for 16 ns, 50 ns after the ring edge that sampled the capture.
+       The reset clears the core's acknowledge and request synchronizer but
+       not the status register, the core takes the ring's request, still
+       high, as a new capture and rewrites the word at 119.894 ns, and the
+       ring loads it at 120.000 ns on the acknowledge from before the
+       reset. The ring can load a word of two ``clk`` edges, and a shift
+       register flop can go metastable.
+     - serious
+     - The core's side of the status handshake is reset with the ring
+       through a second reset synchronizer on ``clk``, the acknowledge
+       rises only with a capture, and a capture waits for the core to leave
+       reset (section 7.1). A word that the core acknowledged is held until
+       the ring has loaded it.
+     - ``+test=reset_core`` gives four captures a 16 ns core reset 44,
+       50, 56 or 62 ns after the ring edge that samples each. The status
+       probes of the probe build check that the
+       held word never changes between the ring's first acknowledge stage
+       and its load; on release 3.1's RTL they failed at all four. The
+       word read must be the held word or the reset word.
+   * - 42
+     - A BIST run reports a fail, and the core is reset with the run bit
+       set. The reset clears the done flag and every fail bit at once, but
+       the TAP's synchronized done flag stays high for up to two
+       ``tap_tck`` edges, so an MBIST_STATUS capture in that time reads
+       done with no fail.
+     - serious
+     - The core reset pin also clears the TAP's done synchronizer, so the
+       flag and the fail bits clear together (section 10.3).
+     - ``gdc_bist_tb``'s first failing run captures MBIST_STATUS 25 ns and
+       75 ns after a core reset and requires the run's own result or not
+       done, then the restarted run's result; on release 3.1's RTL it read
+       done with fail bits 0000 against 0001.
+   * - 43
+     - After the tree, the flow moved each macro's ``A_CLK`` up its gated
+       branch and left ``A_BIST_CLK`` on a leaf. The macro is clocked from
+       ``A_BIST_CLK`` in BIST, while its Liberty times every read from
+       ``A_CLK``, so ``mbist`` launched each BIST read 0.37 ns (mean) to
+       0.47 ns (latest) before the macro does.
+     - serious
+     - Both pins go to one net after the tree (section 8), in the flow and,
+       for this release, by the layout change on release 3.0's database.
+     - ``check-macro-clocks`` on the final layout (release 3.0's failed
+       with all 16 macros apart), and ``mbist`` setup at both grades in the
+       sign-off, with the BIST read class in the release 3.2 run record.
 
 The review also recomputed and found sound the 24-bit accumulators, the write
 rate into a filling macro, the line memory's alternate read and write, the read

@@ -364,9 +364,11 @@ Setting the run bit starts BIST. The run bit changes at the rising edge of
 stages, so BIST starts at the third rising edge of ``clk`` after that edge.
 ``gold_tready`` and ``live_tready`` are low from that same edge on, and no
 golden or live beat is accepted while BIST runs. Clearing the run bit clears
-the result and returns the macros to functional use. The BIST status register is given in the following
-table. Its fail bits are valid once ``done`` reads 1, and they do not change
-after that.
+the result and returns the macros to functional use. The BIST status register
+is given in the following table. Its fail bits are valid once ``done`` reads 1,
+and they do not change after that until the run bit is cleared. A core reset
+clears ``done`` and the fail bits at the same time, so a read from the falling
+edge of ``rst_n`` on reports BIST as not done until a new run finishes.
 
 =======  ============  ================================================
 Bits     Field         Function
@@ -441,8 +443,11 @@ section 10.3.
    * - ``rst_n`` low during a transfer
      - ``gold_tready`` and ``live_tready`` fall at once and the beat on the
        port is not accepted. ``defect_tvalid`` falls at once and the record is
-       lost. A ring handshake waits until the reset ends, and the TAP is not
-       affected.
+       lost. A configuration handshake waits until the reset ends. A status
+       capture that the core has acknowledged completes with the word
+       captured before the reset, and one that is still waiting is answered
+       after the release with the reset status. The TAP reads BIST as not
+       done and is otherwise not affected.
    * - ``ring_rst_n`` low during a transfer
      - A word being shifted is lost and must be shifted again. A configuration
        transfer completes with the data register's unchanged contents or is

@@ -453,7 +453,11 @@ the data register when the handshake becomes idle.
 On ``ring_capture`` a second handshake of the same kind moves the status word
 from the core into a status register that is held while the acknowledge is
 high, and from there into the shift register. A capture that meets a busy
-status handshake is ignored. With ``clk`` running and the core out of reset,
+status handshake is ignored. The core's side of the status handshake is reset
+with the ring, through a second two-stage reset synchronizer on ``clk``, and
+the core captures only while it is out of reset. A core reset therefore
+leaves an acknowledged word in the status register until the ring has loaded
+it, and a request that waits for the core is answered after the release. With ``clk`` running and the core out of reset,
 each handshake completes within 8 ``ring_clk`` cycles. The request takes up to
 four ``clk`` cycles (30 ns) to be synchronized and acknowledged, which is less
 than one ``ring_clk`` cycle, and each synchronization into ``ring_clk`` takes
@@ -511,7 +515,9 @@ because the half-width power target leaves little room.
 
 Each macro has one gate that clocks its ``A_CLK``, its ``A_BIST_CLK`` and its
 capture register, opened by a functional or a BIST access, and its enables are
-low whenever it has no access. All gates use the kit's latch-based gate cell
+low whenever it has no access. Both clock pins of a macro are on one net in
+the layout, because the macro is clocked from ``A_BIST_CLK`` in BIST while its
+Liberty times every read from ``A_CLK``. All gates use the kit's latch-based gate cell
 (``sg13g2_slgcp_1``) with its test enable on ``scan_en``.
 
 The idle and half-width power targets (section 12.3) rest on the gates being
@@ -663,7 +669,10 @@ Mode       Clocks                 Case analysis                                 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
 synchronizer, which ``scan_mode`` bypasses. ``ring_rst_n`` and ``tap_trst_n``
 are timed against their clocks by recovery and removal checks, so they need no
-synchronizer. A reset of one domain alone returns that domain to its reset
+synchronizer there. ``ring_rst_n`` also resets the core's side of the status
+handshake through a second two-stage synchronizer on ``clk``, which
+``scan_mode`` bypasses as well, and ``rst_n`` also clears the TAP's done
+synchronizer at once. A reset of one domain alone returns that domain to its reset
 state and leaves the other two running. The outcome of each reset alone in
 mid-traffic, and of an access in the first cycle after it ends, is given in the
 following table.
@@ -681,9 +690,12 @@ following table.
        the block are lost. The macros keep their contents but are not read
        again before they are rewritten. The configuration copies return to
        their reset values, and the sticky errors and the BIST result clear.
-       The ring and the TAP run on. A ring update or capture that is waiting
-       for the core completes after the release, with the data register's
-       contents or with the reset status.
+       The ring and the TAP run on, and the TAP reads BIST as not done. A
+       ring update that is waiting for the core completes after the release
+       with the data register's contents. A status capture that the core
+       has acknowledged completes with the word captured before the reset,
+       and one that is still waiting completes after the release with the
+       reset status.
      - The ports stay not ready while the synchronizer releases, and
        ``gold_tready`` rises at the third ``clk`` edge after release at the
        earliest, so a beat offered in the first cycle waits. The next golden
@@ -698,7 +710,8 @@ following table.
        synchronizers are cleared, and the data register keeps its contents.
        A configuration transfer in progress either completes with the data
        register's unchanged contents or is dropped, never a mixture. A status
-       capture in progress is dropped. The core and its staged and applied
+       capture in progress is dropped, and the core's side of the status
+       handshake is cleared. The rest of the core and its staged and applied
        configuration are not affected.
      - ``ring_shift``, ``ring_update`` and ``ring_capture`` are taken at the
        first rising edge. An update is deferred while the core still holds
@@ -1012,10 +1025,10 @@ Scan is full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops and
 chain 7 holds the ``ring_clk`` flops. In ``shift`` each domain shifts on its
 clock pin of its domain at 20 MHz, so no chain crosses a domain and no lockup
 latch is needed. The TAP flops are not scanned, because the TAP controls test.
-``scan_mode`` bypasses the core reset synchronizer and holds the functional and
-BIST enables of all macros low, and ``scan_en`` is the test enable of all clock
-gates. No chain ends on the first stage of a synchronizer. The chains are
-stitched in the layout, so ``scan_out`` is tied to 0 in the RTL.
+``scan_mode`` bypasses both reset synchronizers on ``clk`` and holds the
+functional and BIST enables of all macros low, and ``scan_en`` is the test
+enable of all clock gates. No chain ends on the first stage of a synchronizer.
+The chains are stitched in the layout, so ``scan_out`` is tied to 0 in the RTL.
 
 13.2 Memory BIST
 ----------------
@@ -1104,6 +1117,14 @@ it was fixed at the first freeze.
 
 Release 3.0 is a new layout of release 2.0's RTL and testbench for the speed
 grades of section 16, with no RTL change.
+
+Release 3.2 changes the RTL for two faults found in a report on release 3.1
+(review rows 41 and 42). The core's side of the status handshake is reset
+with the ring instead of the core, a status capture waits for the core to
+leave reset, and the core reset also clears the TAP's done synchronizer. The
+layout takes the change, and the macro clock pins of review row 43, as an
+ECO of release 3.0's routed database, which adds two flops and keeps every
+other cell in its place.
 
 
 16 Speed Grades
