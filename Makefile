@@ -352,6 +352,39 @@ $(eval $(call timing,grt,5_1_grt,global_route,1))
 $(eval $(call timing,final,6_final,extraction,1))
 
 # ----------------------------------------------------------------------------
+# BIST reads
+# ----------------------------------------------------------------------------
+
+# The BIST read class in mbist at both grades' periods, with each macro's
+# clock pins, on the final layout and the slow parasitics of its change
+# unless BIST_READS_DEF and BIST_READS_SPEF name others. OpenROAD times it,
+# as the sign-off does, because the router's own timer read release 3.0's
+# worst mbist path 68 ps below OpenROAD on the same parasitics
+BIST_READS_DEF   ?= $(FINAL_DEF)
+BIST_READS_SPEF  ?= $(CHECKS)/$(VARIANT)/eco_after_slow.spef
+BIST_READS_DIR   ?= $(CHECKS)
+BIST_READS_TITLE ?= $(VARIANT)
+
+.PHONY: bist-reads
+
+bist-reads: $(BIST_READS_DIR)/bist_reads.txt
+
+$(BIST_READS_DIR)/bist_reads.txt: $(BIST_READS_DEF) $(BIST_READS_SPEF) flow/bist_reads.tcl flow/bist_reads.py $(SDC_FILES)
+	@mkdir -p $(BIST_READS_DIR)
+	@for period in 7.518 6.250; do \
+	  rm -f $(BIST_READS_DIR)/bist_reads_$$period.paths; \
+	  $(LAYOUT_ENV) LEFS="$(PICTURE_LEFS)" GDC_CLK_PERIOD=$$period DEF=$(abspath $(BIST_READS_DEF)) \
+	    SPEF=$(abspath $(BIST_READS_SPEF)) REPORT=$(abspath $(BIST_READS_DIR))/bist_reads_$$period.paths \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/bist_reads.tcl \
+	    > $(BIST_READS_DIR)/bist_reads_$$period.log 2>&1 \
+	    || { tail -5 $(BIST_READS_DIR)/bist_reads_$$period.log; exit 1; }; \
+	done
+	python3 flow/bist_reads.py $(BIST_READS_DIR)/bist_reads_7.518.paths $(BIST_READS_DIR)/bist_reads_6.250.paths \
+	  --title "$(BIST_READS_TITLE)" > $@.new
+	mv $@.new $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
 # Stage copies
 # ----------------------------------------------------------------------------
 
