@@ -13,7 +13,7 @@ Runs
 columns are given in the following table. Timing is functional timing at both
 corners from the ``timing-*`` targets, or the sign-off figure where the stage
 is ``signoff``, or that of the sign-off's timing checks alone (``--only
-slack,parasitics``) where it is ``signoff-timing``. Release 3.0's rows give
+slack,parasitics``) where it is ``signoff-timing``. Release 3.0's rows and the ``fix`` row give
 the timing of the 160 MHz grade, and a ``final`` row without timing was
 judged on its routed area alone.
 
@@ -101,4 +101,7 @@ Record                   Decision
                          sign-off and release runs pass
 ``proofs.rst``           mutant 29 proved unobservable by an offset bound,
                          mutant 110 left without an answer
+``release_3_2.rst``      release 3.2, status and BIST handshakes across a core
+                         reset and macro BIST clocks as an ECO of release
+                         3.0's layout, whole sign-off and release runs pass
 =======================  =======================================================

@@ -1,34 +1,34 @@
 name,figure,value
 gdc,bench_latency_cycles,9
 gdc,bench_row_cycles,512
-gdc,cell_area_um2,981180
+gdc,cell_area_um2,981164
 gdc,core_area_um2,3.01417e+06
 gdc,die_area_um2,3.09005e+06
-gdc,excepted_endpoints,1047
-gdc,exceptions,21
-gdc,hold_slack_ns,0.05743
-gdc,max_delays_ns,57.518
+gdc,excepted_endpoints,1109
+gdc,exceptions,22
+gdc,hold_slack_ns,0.057854
+gdc,max_delays_ns,97.518
 gdc,period_ns,7.518
-gdc,power_mw,86.4288
-gdc,setup_slack_ns,1.33828
-gdc,synth_cells,44955
-gdc,timed_endpoints,56647
-gdc,wire_length_um,3.46339e+06
+gdc,power_mw,86.4079
+gdc,setup_slack_ns,1.33312
+gdc,synth_cells,45097
+gdc,timed_endpoints,56662
+gdc,wire_length_um,3.46559e+06
 gdc_160,bench_latency_cycles,9
 gdc_160,bench_row_cycles,512
-gdc_160,cell_area_um2,981180
+gdc_160,cell_area_um2,981164
 gdc_160,core_area_um2,3.01417e+06
 gdc_160,die_area_um2,3.09005e+06
-gdc_160,excepted_endpoints,1047
-gdc_160,exceptions,21
-gdc_160,hold_slack_ns,0.05743
-gdc_160,max_delays_ns,56.25
+gdc_160,excepted_endpoints,1109
+gdc_160,exceptions,22
+gdc_160,hold_slack_ns,0.057854
+gdc_160,max_delays_ns,96.25
 gdc_160,period_ns,6.25
-gdc_160,power_mw,103.559
-gdc_160,setup_slack_ns,0.070282
-gdc_160,synth_cells,44955
-gdc_160,timed_endpoints,56647
-gdc_160,wire_length_um,3.46339e+06
+gdc_160,power_mw,103.535
+gdc_160,setup_slack_ns,0.065119
+gdc_160,synth_cells,45097
+gdc_160,timed_endpoints,56662
+gdc_160,wire_length_um,3.46559e+06
 gdc_eco,bench_latency_cycles,9
 gdc_eco,bench_row_cycles,512
 gdc_eco,cell_area_um2,977541

@@ -78,3 +78,9 @@ signoff-3.0,signoff,1.338,0.000,0.057,,0,1687551
 signoff-3.0-160,signoff,0.070,0.000,0.057,,0,1687551
 release-3.0,signoff,1.338,0.000,0.057,,0,1687551
 release-3.0-160,signoff,0.070,0.000,0.057,,0,1687551
+flow-3.2,eco,0.022,0.000,0.071,,,1691094
+fix,eco,0.013,0.000,0.052,,0,1687534
+signoff-3.2,signoff,1.333,0.000,0.058,,0,1687534
+signoff-3.2-160,signoff,0.065,0.000,0.058,,0,1687534
+release-3.2,signoff,1.333,0.000,0.058,,0,1687534
+release-3.2-160,signoff,0.065,0.000,0.058,,0,1687534
