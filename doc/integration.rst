@@ -10,10 +10,12 @@ Hawarden-GDC is handed to the chip as one flat hard block (top module ``gdc``)
 in IHP SG13G2. The die measures 2,145.60 x 1,440.18 um and holds the standard
 cells and 16 SRAM macros. Its signal pins lie on Metal2 and Metal3 at the die
 edge, its supply enters on TopMetal1 at six taps for each rail, and TopMetal2
-is left to the chip. Positions and timing below come from release 3.0's
-routed layout, run ``signoff-3.0``. Release 3.0 is a new layout at release
+is left to the chip. Positions and timing below come from release 3.2's
+routed layout, run ``signoff-3.2``. Release 3.0 is a new layout at release
 2.0's outline and abstract, which meets two speed grades, with the core clock
-at 133 MHz or 160 MHz. The changes for the chip are given in section 10.
+at 133 MHz or 160 MHz, and release 3.2 is release 3.0's layout with a change
+of the reset handshakes and the macro clock pins. The changes for the chip are
+given in sections 10 to 12.
 
 
 1 Views
@@ -118,8 +120,8 @@ static drop reaches in proportion to the current.
 =======  ===========  ==================  ==================  =============
 Grade    Full load    VDD                 VSS                 VDD at 1.25x
 =======  ===========  ==================  ==================  =============
-133 MHz  86.43 mW     0.470% (5.64 mV)    0.459% (5.50 mV)    0.588%
-160 MHz  103.56 mW    0.563% (6.76 mV)    0.549% (6.59 mV)    0.704%
+133 MHz  86.41 mW     0.470% (5.64 mV)    0.458% (5.50 mV)    0.588%
+160 MHz  103.53 mW    0.563% (6.76 mV)    0.549% (6.59 mV)    0.704%
 =======  ===========  ==================  ==================  =============
 
 
@@ -137,7 +139,7 @@ macros. The runs represent these workloads:
   swath.
 - ``+test=half``, a half-width swath with stripes 2 and 3 off.
 
-The figures of ``make check-power`` in run ``signoff-3.0`` are given in the
+The figures of ``make check-power`` in run ``signoff-3.2`` are given in the
 following table for each grade, in mW at the typical corner (1.20 V, 25 C).
 Each grade's runs simulate the testbench at its own core clock, so a window
 has the same cycles in both grades. The activity source of every run is the
@@ -150,18 +152,18 @@ estimates (E).
 ============  ================================  =====  ===========  ===========  ===========
 Run           Window                            Grade  Std. cells   Macros       Total
 ============  ================================  =====  ===========  ===========  ===========
-``workload``  32,784 cycles, live beats 0 to    133    48.38        31.19 (E)    79.57 (E)
-              32,767, two bands and their       160    58.15        37.52 (E)    95.67 (E)
+``workload``  32,784 cycles, live beats 0 to    133    48.35        31.19 (E)    79.54 (E)
+              32,767, two bands and their       160    58.12        37.52 (E)    95.63 (E)
               closes
-``idle``      3,999 cycles, idle phase          133    4.23         0.01 (E)     4.23 (E)
-                                                160    5.05         0.01 (E)     5.05 (E)
-``half``      15,505 cycles, live beats 0 to    133    29.01        15.89 (E)    44.90 (E)
-              8,175, one band and its close     160    34.85        19.12 (E)    53.97 (E)
+``idle``      3,999 cycles, idle phase          133    4.24         0.01 (E)     4.24 (E)
+                                                160    5.05         0.01 (E)     5.06 (E)
+``half``      15,505 cycles, live beats 0 to    133    28.99        15.89 (E)    44.88 (E)
+              8,175, one band and its close     160    34.83        19.12 (E)    53.95 (E)
 ============  ================================  =====  ===========  ===========  ===========
 
-Idle standard-cell power is 8.74% (133 MHz) and 8.67% (160 MHz) of
+Idle standard-cell power is 8.76% (133 MHz) and 8.70% (160 MHz) of
 full-load standard-cell power, against a limit of 15%, and half-width power
-with macros is 56.44% and 56.42% of full load, against 60%. Power grows
+with macros is 56.43% and 56.41% of full load, against 60%. Power grows
 with the clock by 1.20 in every run, the ratio of the periods.
 
 The power tool's own macro figure for the workload is 13.15 mW at 133 MHz and
@@ -176,8 +178,8 @@ The sign-off's power run of the whole workload puts the standard cells
 higher than the table, because its timer adds the clock-pin energy group
 without a condition of the scan flip-flops in full (run record
 ``power_compare.rst``). The full load handed off for the supply takes the
-sign-off's figure with the counted macros: 86.43 mW (E) at 133 MHz and
-103.56 mW (E) at 160 MHz, in run ``signoff-3.0``. The drop of section 3 is
+sign-off's figure with the counted macros: 86.41 mW (E) at 133 MHz and
+103.53 mW (E) at 160 MHz, in run ``signoff-3.2``. The drop of section 3 is
 judged at these loads.
 
 
@@ -213,10 +215,10 @@ bounded in the same way to one core period from its port.
 -------------------
 
 One tree serves both grades, so the insertion delays below hold for each.
-They were measured with OpenSTA on release 3.0's routed layout by
+They were measured with OpenSTA on release 3.2's routed layout by
 ``flow/clock_arrivals.tcl``, one corner a session, with the routed netlist,
 the parasitics that the sign-off's timing run of that layout extracted for
-the corner and the ``func`` constraints, with the sign-off's procedures for
+the corner (run ``signoff-3.2``) and the ``func`` constraints, with the sign-off's procedures for
 the port budgets that they source. The figure of a register is the midpoint
 of its early and late arrival, as the port budgets use it, and clock gates,
 macros and the spare flops, whose clock is tied, are not counted as
@@ -226,9 +228,9 @@ early and the latest late arrival beside them (ns).
 ============  =========  ===============  =====  =====  =====  =====  =====
 Clock         Registers  Corner           Min    Mean   Max    Early  Late
 ============  =========  ===============  =====  =====  =====  =====  =====
-``clk``       8,573      slow_1p08V_125C  2.267  2.349  2.684  2.153  2.818
-``clk``       8,573      typ_1p20V_25C    1.442  1.485  1.675  1.370  1.759
-``clk``       8,573      fast_1p32V_m40C  0.980  1.015  1.127  0.931  1.183
+``clk``       8,575      slow_1p08V_125C  2.267  2.350  2.742  2.153  2.879
+``clk``       8,575      typ_1p20V_25C    1.442  1.486  1.707  1.370  1.792
+``clk``       8,575      fast_1p32V_m40C  0.980  1.015  1.145  0.931  1.202
 ``ring_clk``  112        slow_1p08V_125C  0.652  0.659  0.663  0.620  0.696
 ``ring_clk``  112        typ_1p20V_25C    0.424  0.429  0.432  0.403  0.454
 ``ring_clk``  112        fast_1p32V_m40C  0.296  0.302  0.305  0.282  0.320
@@ -237,26 +239,24 @@ Clock         Registers  Corner           Min    Mean   Max    Early  Late
 ``tap_tck``   48         fast_1p32V_m40C  0.290  0.293  0.298  0.275  0.313
 ============  =========  ===============  =====  =====  =====  =====  =====
 
-Each macro is clocked from its own gate, and its ``A_CLK`` was moved up its
-branch after the tree was built, so that the macro is clocked ahead of the
-registers that write it. The arrivals at the clock pins of the 16 macros and
-of the 87 clock gates, measured in the same sessions as the midpoints of
-their early and late arrivals, are given in the following table (ns). The
-gates of the dispatcher and of the defect output take enables from
-``gold_tvalid``, ``gold_tdest`` and ``defect_tready``, and their clocks lead
-the register mean (Block Specification, section 16.3).
+Each macro is clocked from its own gate, and its ``A_CLK`` and ``A_BIST_CLK``
+share the net at the top of its branch, so that the macro is clocked ahead of
+the registers that write it. The arrivals at the clock pins of the 16 macros
+(``A_CLK`` and ``A_BIST_CLK`` alike) and of the 87 clock gates, measured in
+the same sessions as the midpoints of their early and late arrivals, are
+given in the following table (ns). The gates of the dispatcher and of the
+defect output take enables from ``gold_tvalid``, ``gold_tdest`` and
+``defect_tready``, and their clocks lead the register mean (Block
+Specification, section 16.3).
 
 =====================  ===============  =====  =====  =====
 Pins                   Corner           Min    Mean   Max
 =====================  ===============  =====  =====  =====
-``A_CLK``              slow_1p08V_125C  1.870  2.079  2.152
-``A_CLK``              typ_1p20V_25C    1.192  1.316  1.362
-``A_CLK``              fast_1p32V_m40C  0.828  0.903  0.935
-``A_BIST_CLK``         slow_1p08V_125C  2.023  2.451  2.625
-``A_BIST_CLK``         typ_1p20V_25C    1.283  1.535  1.634
-``A_BIST_CLK``         fast_1p32V_m40C  0.885  1.037  1.097
+``A_CLK``              slow_1p08V_125C  1.894  2.103  2.216
+``A_CLK``              typ_1p20V_25C    1.207  1.331  1.399
+``A_CLK``              fast_1p32V_m40C  0.837  0.913  0.956
 Dispatcher gates (17)  slow_1p08V_125C  1.290  1.762  1.803
-Output gates (17)      slow_1p08V_125C  1.660  1.765  1.969
+Output gates (17)      slow_1p08V_125C  1.661  1.765  1.969
 All gates (87)         slow_1p08V_125C  1.290  1.759  2.033
 All gates (87)         fast_1p32V_m40C  0.567  0.775  0.890
 =====================  ===============  =====  =====  =====
@@ -294,14 +294,14 @@ input with ``sg13g2_buf_4`` and load every output with 10 fF. The Liberty views
 leave the driving cell out, so that the chip's own drivers are counted once.
 
 Each budget counts from the mean clock arrival at the registers of its clock,
-which is the mean of section 5.2 (2.349 ns for ``clk`` at the slow corner and
+which is the mean of section 5.2 (2.350 ns for ``clk`` at the slow corner and
 1.015 ns at the fast corner). Once the tree is built, the constraints refer
 every port delay to the register clock pin nearest that mean at every corner
 (``-reference_pin``), so the budgets follow the tree. The flat constraints of
 the views name the register picked at the slow corner with nominal RC, which
 need not be the one that sign-off picked with its own parasitics. Sign-off holds
 the registers on port paths close to the mean (within 500 ps, since the block
-holds macros), and in run ``signoff-3.0`` they were within 0.218 ns of it.
+holds macros), and in run ``signoff-3.2`` they were within 0.250 ns of it.
 
 For the chip, an input budget is the time from the clock edge at its launching
 register to the block's input pin, and an output budget is the time from the
@@ -319,7 +319,10 @@ The block has one active-low reset for each clock. ``rst_n`` is asserted
 asynchronously and released through a two-stage synchronizer on ``clk``, which
 ``scan_mode`` bypasses. ``ring_rst_n`` and ``tap_trst_n`` are timed against
 their clocks by recovery and removal checks, so the chip must drive them from
-``ring_clk`` and ``tap_tck`` within the budgets of section 5.3.
+``ring_clk`` and ``tap_tck`` within the budgets of section 5.3. ``ring_rst_n``
+also resets the core's side of the status handshake, through a second
+two-stage synchronizer on ``clk``, and ``rst_n`` also clears the TAP's BIST
+done flag.
 
 A reset of one domain alone returns that domain to its reset state and leaves
 the other two running, so the resets may be released in any order. The block
@@ -360,8 +363,10 @@ Hawarden-GDC Interface Specification.
        configuration copies return to their reset values, and the sticky
        errors and the BIST result clear. The macros keep their contents but
        are not read before they are rewritten. The ring and the TAP run on,
-       and a ring handshake that waits for the core completes after the
-       release.
+       and the TAP reads BIST as not done. A ring update that waits for the
+       core completes after the release. A status capture that the core has
+       acknowledged completes with the word captured before the reset, and
+       one that waits completes after the release with the reset status.
      - The ports stay not ready while the synchronizer releases. The next
        golden packet must be row 0 of a swath, and the configuration must
        be loaded again over the ring.
@@ -369,8 +374,9 @@ Hawarden-GDC Interface Specification.
      - The shift register, the request and deferred flags and the ring's
        synchronizers clear, and a word being shifted is lost. A configuration
        transfer completes with the unchanged data register or is dropped,
-       never a mixture, and a status capture is dropped. The core, its
-       configuration and the streams are not affected.
+       never a mixture, and a status capture is dropped with the core's side
+       of its handshake. The rest of the core, its configuration and the
+       streams are not affected.
      - Ring commands are taken at the first rising edge of ``ring_clk``. An
        update waits while the core still holds the acknowledge of a transfer
        that the reset cut.
@@ -391,10 +397,10 @@ Hawarden-GDC Interface Specification.
 Scan is full scan with eight chains, stitched by placed location. In
 ``shift``, ``scan_mode`` and ``scan_en`` are held at 1 and each chain shifts on
 the clock pin of its own domain at 20 MHz, so the chip must run ``clk`` and
-``ring_clk`` at 20 MHz while it shifts. ``scan_mode`` bypasses the core reset
-synchronizer and holds the macro enables low, and ``scan_en`` is the test
+``ring_clk`` at 20 MHz while it shifts. ``scan_mode`` bypasses both reset
+synchronizers on ``clk`` and holds the macro enables low, and ``scan_en`` is the test
 enable of every clock gate. The chains of the routed netlist of run
-``signoff-3.0``, as its scan shift check traced them, are given in the
+``signoff-3.2``, as its scan shift check traced them, are given in the
 following table with the positions of their pins.
 
 =====  ============  =====  ================  =================
@@ -403,7 +409,7 @@ Chain  Clock         Flops  ``scan_in`` x     ``scan_out`` x
 =====  ============  =====  ================  =================
 0      ``clk``       1,225  1,002.72          1,010.40
 1      ``clk``       1,225  1,003.68          1,011.36
-2      ``clk``       1,225  1,004.64          1,012.32
+2      ``clk``       1,227  1,004.64          1,012.32
 3      ``clk``       1,225  1,005.60          1,013.28
 4      ``clk``       1,225  1,006.56          1,014.24
 5      ``clk``       1,225  1,007.52          1,015.20
@@ -411,11 +417,11 @@ Chain  Clock         Flops  ``scan_in`` x     ``scan_out`` x
 7      ``ring_clk``  112    1,009.44          1,017.12
 =====  ============  =====  ================  =================
 
-The chains hold 8,685 flops, which are all the registers of ``clk`` and
+The chains hold 8,687 flops, which are all the registers of ``clk`` and
 ``ring_clk``. The 48 flops of the TAP are not scanned, and the 31 spare flops
 are kept off the chains, with their clock, data and reset tied low. Data passes
-from flop to flop without inversion. One load of the longest chain takes 1,225
-shifts, or 61.25 us at 20 MHz. Outside ``shift``, ``scan_out`` shows the last
+from flop to flop without inversion. One load of the longest chain takes 1,227
+shifts, or 61.35 us at 20 MHz. Outside ``shift``, ``scan_out`` shows the last
 flop of each chain, and some of those flops have no reset, so the chip must not
 use ``scan_out`` in functional operation.
 
@@ -443,7 +449,8 @@ cycles (77 us at 133 MHz). ``MBIST_STATUS`` holds ``done`` in bit 0,
 bits are valid once ``done`` reads 1. Macros 0 to 3 are the line memories of
 lanes 0 to 3, macros 4 to 9 golden half A and macros 10 to 15 golden half B,
 each half in slot order. Writing 0 to the run bit clears the result and
-returns the macros to functional use. ``gold_tready`` and ``live_tready``
+returns the macros to functional use, and a core reset clears ``done`` and
+the fail bits together. ``gold_tready`` and ``live_tready``
 fall at the ``clk`` edge at which BIST starts, the third after the Update-DR
 edge that sets the run bit, and the functional ports accept nothing while
 BIST runs. BIST overwrites every macro, so a core reset must follow before
@@ -455,7 +462,7 @@ section 4 (Test Access Port) of the Hawarden-GDC Interface Specification.
 
 Each mode has constraints of its own, and each creates all three clocks. The
 modes are given in the following table, with the worst slack of run
-``signoff-3.0`` over all paths (setup at the slow corner at each grade, hold
+``signoff-3.2`` over all paths (setup at the slow corner at each grade, hold
 at the fast corner, which does not depend on the grade). The BIST enable is
 a register of the BIST controller, set by case analysis in the constraints
 and not by a port.
@@ -463,10 +470,10 @@ and not by a port.
 =========  ======================  ===================  ====================================  =========  =========  ========
 Mode       Views                   Clocks               Case analysis                         Setup 133  Setup 160  Hold
 =========  ======================  ===================  ====================================  =========  =========  ========
-``func``   ``gdc_func_133.sdc``,   functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.338     +0.070     +0.058
+``func``   ``gdc_func_133.sdc``,   functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.333     +0.065     +0.058
            ``gdc_func_160.sdc``                         BIST enable 0
 ``shift``  ``gdc_shift.sdc``       all three at 50 ns   ``scan_mode`` 1, ``scan_en`` 1        +4.341     +4.341     +0.058
-``mbist``  ``gdc_mbist_133.sdc``,  functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.338     +0.070     +0.057
+``mbist``  ``gdc_mbist_133.sdc``,  functional           ``scan_mode`` 0, ``scan_en`` 0,       +1.333     +0.065     +0.058
            ``gdc_mbist_160.sdc``                        BIST enable 1
 =========  ======================  ===================  ====================================  =========  =========  ========
 
@@ -640,14 +647,58 @@ concern the chip's side of the streams are the following:
   swath (Block Specification, section 4.3).
 
 
-12 Known Limits and Open Items
+12 Release 3.2
+==============
+
+Release 3.2 mends three faults of release 3.1 (Hawarden-GDC Design Review,
+rows 41 to 43). The change is made on release 3.0's routed layout, which
+keeps every cell but 2 new flops and 17 removed clock tree cells in its
+place, and the outline, the pins and the abstract stay as release 2.0's
+(``make check-abstract``). The following changes concern the chip:
+
+- A status capture that the core has acknowledged is no longer rewritten
+  by a core reset, and the ring loads the word captured before the reset
+  (Interface Specification, section 5). The core's side of the status
+  handshake is reset by ``ring_rst_n`` through a synchronizer on ``clk``, so
+  ``ring_rst_n`` must be asserted at power-up with the other resets, as
+  step 1 of section 6 already has it.
+- A core reset clears the BIST done flag that the TAP reads together with
+  the fail bits, so MBIST_STATUS reads not done from the falling edge of
+  ``rst_n`` until a new run finishes (Interface Specification, section 4).
+- Each macro's ``A_BIST_CLK`` is on the net of its ``A_CLK``, so ``mbist``
+  is timed from the pin that clocks the macro in BIST. The insertion delays
+  of section 5.2 are those of the changed layout.
+
+The views of release 3.2 are compared with release 3.1's, which are release
+3.0's, in the following table, by the first 16 digits of their SHA-256
+checksums. The GDS checksum holds its time of writing (section 11).
+
+======================  ==================  ==================  ====================================
+File                    Release 3.1         Release 3.2         Change
+======================  ==================  ==================  ====================================
+``gdc.gds``             64d7a30326171432    daec4ac4caee85a7    two flops, spare gates, 63 nets
+``gdc.lef``             825980e5fead0a9c    825980e5fead0a9c    none
+``gdc.v``               49e49037cb8d03d0    b91066812aa535d8    the change's cells and nets
+``gdc_nom.spef``        9704a3d3d70c95f8    a027fc7d4b6b5831    the nets routed again
+``gdc_slow.lib``        95cde35311d20efc    adddb3b2da1c94e3    changed layout, same pins
+``gdc_typ.lib``         b7dbf73c87ae5ab1    c42ad8cd14757d0d    changed layout, same pins
+``gdc_fast.lib``        6fe9178e1bb2acfd    a04af74ce7e3cedb    changed layout, same pins
+``gdc_func_133.sdc``    10b9c804303b1420    fad488d99706e603    ring reset bound, budget reference register
+``gdc_func_160.sdc``    e3f814b7d0ddcb67    f239c21082bcb687    ring reset bound, budget reference register
+``gdc_mbist_133.sdc``   4fd126d0d0674a4c    ab39e84259661980    ring reset bound, budget reference register
+``gdc_mbist_160.sdc``   b1e09fe6b5c022a1    2329ccb2f768f7b1    ring reset bound, budget reference register
+``gdc_shift.sdc``       c5e5a4a197d05992    d2ead958744ea1eb    ring reset bound, budget reference register
+======================  ==================  ==================  ====================================
+
+
+13 Known Limits and Open Items
 ==============================
 
 The block has these known limits:
 
 - The timing views come from the layout tool's own timer, which times some
   cells differently from the sign-off's timer. The views check of release
-  3.0 (``make check-views``) finds 9 port figures beyond its tolerance of 10
+  3.2 (``make check-views``) finds 9 port figures beyond its tolerance of 10
   ps, all of them hold figures: at ``gold_tdest[1:0]``, ``gold_tvalid``,
   ``live_tvalid`` and ``tap_tms`` at the slow corner and the same but
   ``live_tvalid`` at the fast corner. There the views are up to 41 ps
@@ -655,16 +706,11 @@ The block has these known limits:
 - The views rest on nominal RC, since the kit's extraction rules hold one
   model. Sign-off times the slow corner at 1.12 and the fast corner at 0.88
   times that capacitance.
-- Three of the 30 mutants (11, 21 and 29) and three of the 20 control
-  mutants (93, 100 and 110) of run ``signoff-3.0`` survive the testbench,
-  where 26 and 14 must be caught. Mutant 11 skips BIST on one golden macro
-  and still reports a pass, which only a fault forced inside the block would
-  show. Mutants 21 and 100 change only the cycles at which the readies fall,
-  which the specifications leave free (Hawarden-GDC Design Review, row 25).
-- The sequence of ``+test=reset_tap`` that reaches the column wait of the
-  pending-write queue is tuned to the lane timing of that run. The run fails
-  when the wait is not reached, but a design change that moves the lanes by a
-  cycle would need the sequence tuned again.
+- Mutant 29 of the 30 mutants and control mutant 110 of the 20 control
+  mutants of run ``signoff-3.2`` survive the testbench, where 26 and 14 must
+  be caught. Mutant 29 changes a tap of the compare stage's column select
+  that no offset reaches, and mutant 110 a pulse that ends inside the core
+  reset (Hawarden-GDC Design Review, rows 39 and 40).
 - Power figures come from zero-delay simulation, so glitch power is left out.
   The standard-cell figures of the power runs and of the sign-off differ,
   because the sign-off's timer counts the clock-pin energy of the scan

@@ -1168,20 +1168,25 @@ and the first layouts at 6.250 ns before release 3.0's run, and they are
 given in the following table. Arrivals are the midpoints of a pin's early
 and late arrival from the clock port, as the port budgets count them.
 
-=============================================  ===============  ================
-Item                                           Target           Release 3.0
-=============================================  ===============  ================
-``clk`` mean insertion at registers, slow      2.50 ns or less  2.349 ns
-``clk`` mean insertion at registers, fast      1.10 ns or less  1.015 ns
-Spread of register arrivals, slow              0.45 ns or less  0.417 ns
-Latest macro ``A_CLK``, slow                   before the mean  2.152 ns
-Lead of the dispatcher's gates over the mean   0.65 ns or less  0.587 ns
-Lead of the output gates over the mean         0.65 ns or less  0.584 ns
-=============================================  ===============  ================
+=============================================  ===============  ================  ================
+Item                                           Target           Release 3.0       Release 3.2
+=============================================  ===============  ================  ================
+``clk`` mean insertion at registers, slow      2.50 ns or less  2.349 ns          2.350 ns
+``clk`` mean insertion at registers, fast      1.10 ns or less  1.015 ns          1.015 ns
+Spread of register arrivals, slow              0.45 ns or less  0.417 ns          0.475 ns (miss)
+Latest macro ``A_CLK``, slow                   before the mean  2.152 ns          2.216 ns
+Lead of the dispatcher's gates over the mean   0.65 ns or less  0.587 ns          0.588 ns
+Lead of the output gates over the mean         0.65 ns or less  0.584 ns          0.585 ns
+=============================================  ===============  ================  ================
 
-The release 3.0 figures were measured on the routed layout at each corner by
-``flow/clock_arrivals.tcl`` with the sign-off's parasitics (run
-``signoff-3.0``). The integration notes give them in full.
+The figures were measured on the routed layout at each corner by
+``flow/clock_arrivals.tcl`` with the sign-off's parasitics (runs
+``signoff-3.0`` and ``signoff-3.2``). The integration notes give release
+3.2's in full. Release 3.2 misses the spread target by 25 ps. Its latest
+registers are the capture registers of golden macro slot 3 of half A, whose
+gate now also drives that macro's ``A_BIST_CLK`` (section 8), so that branch
+arrives 60 ps later than in release 3.0. The sign-off's clock and timing
+checks pass at both grades.
 
 16.3 Port paths at 6.250 ns
 ---------------------------
