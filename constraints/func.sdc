@@ -51,8 +51,11 @@ source constraints/ports.tcl
 # Core reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous and only reaches the two-stage reset synchronizer
-# while scan_mode is low, so it is bounded to one core period instead of timed
+# rst_n is asynchronous and reaches only the two-stage reset synchronizer and
+# the TAP's done synchronizer while scan_mode is low, so it is bounded to one
+# core period instead of timed. When rst_n rises, the synchronized core reset
+# still holds the done synchronizer's input mbist_done low, so a release close
+# to a tap_tck edge leaves both of its stages low
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

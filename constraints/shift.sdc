@@ -22,8 +22,8 @@ set_clock_uncertainty -hold  0.050 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift: scan_mode bypasses the reset synchronizer and holds the macro
-# enables low, and scan_en selects the scan input of every flop
+# Shift: scan_mode bypasses both reset synchronizers on clk and holds the
+# macro enables low, and scan_en selects the scan input of every flop
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -671,11 +671,14 @@ synchronizer, which ``scan_mode`` bypasses. ``ring_rst_n`` and ``tap_trst_n``
 are timed against their clocks by recovery and removal checks, so they need no
 synchronizer there. ``ring_rst_n`` also resets the core's side of the status
 handshake through a second two-stage synchronizer on ``clk``, which
-``scan_mode`` bypasses as well, and ``rst_n`` also clears the TAP's done
-synchronizer at once. A reset of one domain alone returns that domain to its reset
-state and leaves the other two running. The outcome of each reset alone in
-mid-traffic, and of an access in the first cycle after it ends, is given in the
-following table.
+``scan_mode`` bypasses as well. ``rst_n`` also clears the TAP's done
+synchronizer at once and releases it directly, with no synchronizer on
+``tap_tck``: when ``rst_n`` rises, the synchronized core reset still holds the
+BIST done flag at the synchronizer's input low, so both stages leave reset
+low. A reset of one domain alone returns that domain to its reset state and
+leaves the other two running. The outcome of each reset alone in mid-traffic,
+and of an access in the first cycle after it ends, is given in the following
+table.
 
 .. list-table::
    :header-rows: 1

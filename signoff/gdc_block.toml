@@ -44,7 +44,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "the core reset is asserted at once and released through the two stages of gdc_reset_sync"
+reason = "the core reset is asserted at once; it is released through the two stages of gdc_reset_sync into the core, and directly into the TAP's done synchronizer, whose input mbist_done the synchronized core reset still holds low when rst_n rises, so both stages leave reset holding the value at their input"
 
 [[crossing]]
 scheme = "reset"
