@@ -308,3 +308,31 @@ The layout keeps release 3.0's cells apart from those of the change.
   10 ps tolerance as release 3.0's.
 - The full flow on the new RTL was judged on utilization alone and was not
   signed off.
+
+8 After the Release
+===================
+
+A later commit changes only comments and a reason, with no constraint
+command, RTL, test or layout changed. The reason of the reset crossing from
+``rst_n`` in ``signoff/gdc_block.toml`` and the comment above the ``rst_n``
+bound in the ``func`` and ``mbist`` constraints now name the TAP's done
+synchronizer, which ``rst_n`` clears and releases directly, and say why that
+release is sound; Block Specification section 10.3 states the same. The
+``shift`` constraints' comment names both reset synchronizers on ``clk``.
+
+What was run on that commit, on the working build of release 3.2's layout
+(routed DEF ``d67fb8d6...``):
+
+- ``signoff run --only lock,crossings,timing`` at both grades (runs
+  ``reasons-3.2`` and ``reasons-3.2-160``): ``SIGNOFF PARTIAL``, 10 of 10
+  checks passed in each, with setup +1.333 and +0.065 ns and hold +0.058 ns,
+  the figures of section 6. The other checks were not run.
+- ``make handoff``: the three Liberty views and the five SDC views rebuilt
+  from the changed files are equal byte for byte to those built before.
+- The endpoints of paths from ``rst_n`` in ``func`` and ``mbist`` at
+  7.518 ns, listed in an OpenROAD session outside the flow (not committed)
+  on the slow parasitics of the change: the two flops of the core reset
+  synchronizer, the scan bypass multiplexer's input, which ``scan_mode``
+  stops, and the two flops of the TAP's done synchronizer, bounded by the
+  one-period exception with slack +3.420 ns (``func``) and +3.466 ns
+  (``mbist``).
